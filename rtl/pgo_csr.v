@@ -60,7 +60,7 @@ module pgo_csr #(
   localparam ADDR_JOB_CYCLES = 8'h10;
   localparam ADDR_ERR_INFO   = 8'h11;
 
-  localparam ST_FILL   = 3'd0;
+  localparam ST_HOLD   = 3'd0;
   localparam ST_WAIT   = 3'd1;
   localparam ST_IDLE   = 3'd2;
   localparam ST_ACCESS = 3'd3;
@@ -77,26 +77,34 @@ module pgo_csr #(
     .q   (req_sync)
   );
 
+  // Core ready is held low for READY_HOLD cycles after a core reset, so the
+  // ring side samples it low at least three times, whatever the phase of
+  // the two clocks. This assumes ring_clk is at most 12 times slower than
+  // clk (10 ns against 0.833 ns): 48 cycles are 40 ns, four ring_clk
+  // periods. A request that the ring side raised on a stale high sample is
+  // then visible here when the hold ends, and ready waits until it is
+  // refused and req falls.
+  localparam [5:0] READY_HOLD = 6'd48;
+
   reg  [2:0] state;
-  reg        fill_done;
+  reg  [5:0] hold_count;
   reg        ready;
   reg        ack;
 
-  // Ready stays low after reset until req is seen low through a
-  // synchroniser holding only post-reset samples. A reset shorter than a
-  // ring_clk period is then still seen by the ring side, which answers
-  // the request it had pending with an error and drops req.
+  // After the hold, ready also waits for req to be seen low through the
+  // synchroniser, which by then holds only post-reset samples. No request
+  // is served while ready is low.
   always @(posedge clk) begin
     if (rst) begin
-      state <= ST_FILL;
-      fill_done <= 1'b0;
+      state <= ST_HOLD;
+      hold_count <= 6'd0;
       ready <= 1'b0;
       ack <= 1'b0;
     end else begin
       case (state)
-        ST_FILL: begin
-          fill_done <= 1'b1;
-          if (fill_done)
+        ST_HOLD: begin
+          hold_count <= hold_count + 6'd1;
+          if (hold_count == READY_HOLD - 6'd1)
             state <= ST_WAIT;
         end
         ST_WAIT: begin

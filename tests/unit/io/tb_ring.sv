@@ -7,6 +7,7 @@ module tb_ring;
 
   localparam [5:0] NODE = 6'd9;
   localparam int   LATENCY = 3;
+  localparam int   READY_EDGE = 51;
 
   // ------------------------------------------------------------------------
   // Clocks, resets, scoreboard
@@ -21,10 +22,13 @@ module tb_ring;
     #416 clk = 1'b0;
   end
 
+  // ring_clk_stop holds the ring clock low, as if it ran far slower than clk
+  bit ring_clk_stop = 1'b0;
+
   initial begin
     #1234;
     forever begin
-      #5000 ring_clk = 1'b1;
+      #5000 ring_clk = !ring_clk_stop;
       #5000 ring_clk = 1'b0;
     end
   end
@@ -181,6 +185,8 @@ module tb_ring;
           || irq_done !== 1'b0 || irq_error !== 1'b0)
         fail("CSR outputs active while the core is in reset");
     end
+    if (csr_ack === 1'b1 && core_ready !== 1'b1)
+      fail("CSR access served while core_ready is low");
     if (start === 1'b1)
       start_count++;
     if (abort === 1'b1)
@@ -199,6 +205,25 @@ module tb_ring;
     else if (ready_counter != 0) begin
       ready_latency <= ready_counter;
       ready_counter <= 0;
+    end
+  end
+
+  // NUM_EDGES taking the trial value, before or after the core reset
+  bit watch_effect = 1'b0;
+  bit reset_begun = 1'b0;
+  bit effect_before = 1'b0;
+  bit effect_after = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_effect) begin
+      if (core_rst === 1'b1)
+        reset_begun <= 1'b1;
+      if (num_edges === 16'h5678) begin
+        if (reset_begun)
+          effect_after <= 1'b1;
+        else
+          effect_before <= 1'b1;
+      end
     end
   end
 
@@ -425,6 +450,21 @@ module tb_ring;
       fail($sformatf("write of %h gave err %0d, expected %0d", a, err, error));
   endtask
 
+  // read ID until the ring side answers without error
+  task automatic wait_ring_ready;
+    bit got;
+    bit err;
+    bit [31:0] d;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_read(8'h00, 2, got, err, d);
+      if (got && !err)
+        return;
+      repeat (2)
+        ring_step();
+    end
+    fail("core not ready 40 reads after a core reset");
+  endtask
+
   task automatic expect_silence(input int m, input int cycles);
     bit got;
     bit [95:0] word;
@@ -469,6 +509,10 @@ module tb_ring;
     bit [95:0] word;
     longint edge_one;
     int misses;
+    int served_before;
+    int served_after;
+    real offset;
+    bit bad_read;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -478,7 +522,7 @@ module tb_ring;
     repeat (8)
       ring_step();
     rst_n = 1'b1;
-    repeat (3)
+    repeat (7)
       ring_step();
     if (core_ready !== 1'b1)
       fail("core_ready low after the core reset");
@@ -760,8 +804,8 @@ module tb_ring;
       $display("note: first access after core reset served");
     expect_read(8'h05, 32'd0, 1'b0);
     expect_write(8'h05, 32'd17, 1'b0);
-    if (ready_latency != 5)
-      fail($sformatf("core_ready rose at clk edge %0d after rst_n, expected 5", ready_latency));
+    if (ready_latency != READY_EDGE)
+      fail($sformatf("core_ready rose at clk edge %0d after rst_n, expected %0d", ready_latency, READY_EDGE));
     check_case("access in the first ring cycle after a core reset", mark);
 
     // short core resets (6 core cycles) at every phase of a request
@@ -795,6 +839,104 @@ module tb_ring;
     end
     $display("note: %0d of 24 short core resets answered with an error", misses);
     check_case("short core reset (6 core cycles) in mid-request at 24 phases", mark);
+
+    // short core resets around the last flit of a write: never both error and effect
+    mark = errors;
+    misses = 0;
+    served_before = 0;
+    served_after = 0;
+    for (int trial = 0; trial < 281; trial++) begin
+      offset = -60.0 + 0.5 * trial;
+      expect_write(8'h07, 32'h77, 1'b0);
+      expect_write(8'h06, 32'h1234, 1'b0);
+      drain_queue();
+      ring_step();
+      @(negedge clk);
+      reset_begun = 1'b0;
+      effect_before = 1'b0;
+      effect_after = 1'b0;
+      watch_effect = 1'b1;
+      ring_step();
+      // the last flit is driven 75 ns after this point
+      fork
+        begin
+          queue_idle(4);
+          ring_write(8'h06, 32'h5678, 2, got, err);
+        end
+        begin
+          #((75.0 + offset) * 1000.0 - 100.0);
+          rst_n = 1'b0;
+          repeat (6)
+            @(posedge clk);
+          #278;
+          rst_n = 1'b1;
+        end
+      join
+      if (!got) begin
+        fail($sformatf("reset %.1f ns from the last flit: no response to the write", offset));
+        break;
+      end
+      wait_ring_ready();
+      watch_effect = 1'b0;
+      ring_read(8'h07, 2, got, bad_read, d);
+      if (!got || bad_read || d != 32'd0)
+        fail($sformatf("reset %.1f ns from the last flit: NUM_ITERS reads %h, the reset did not act", offset, d));
+      ring_read(8'h06, 2, got, bad_read, d);
+      if (!got || bad_read)
+        fail("NUM_EDGES read back failed");
+      else if (err) begin
+        misses++;
+        if (effect_after || d != 32'd0)
+          fail($sformatf("reset %.1f ns from the last flit: error response, yet NUM_EDGES reads %h after the reset",
+                         offset, d));
+      end else if (effect_after) begin
+        served_after++;
+        if (d != 32'h5678)
+          fail($sformatf("reset %.1f ns from the last flit: served after the reset, NUM_EDGES reads %h", offset, d));
+      end else if (effect_before) begin
+        served_before++;
+        if (d != 32'd0)
+          fail($sformatf("reset %.1f ns from the last flit: served before the reset, NUM_EDGES reads %h", offset, d));
+      end else begin
+        fail($sformatf("reset %.1f ns from the last flit: OK response, but the write never took effect", offset));
+      end
+    end
+    $display("note: short resets around a write: %0d refused, %0d served before the reset, %0d served after it",
+             misses, served_before, served_after);
+    if (misses == 0 || served_before == 0)
+      fail("the reset phases did not reach both outcomes");
+    check_case("short core reset (6 core cycles) at 281 phases around the last flit of a write", mark);
+
+    // ring clock stalled with req high across a short core reset
+    mark = errors;
+    expect_write(8'h06, 32'h1234, 1'b0);
+    @(negedge clk);
+    reset_begun = 1'b0;
+    effect_before = 1'b0;
+    effect_after = 1'b0;
+    watch_effect = 1'b1;
+    fork
+      ring_write(8'h06, 32'h5678, 2, got, err);
+      begin
+        wait (req === 1'b1);
+        rst_n = 1'b0;
+        ring_clk_stop = 1'b1;
+        repeat (6)
+          @(posedge clk);
+        #278;
+        rst_n = 1'b1;
+        #150000;
+        if (core_ready !== 1'b0 || csr_ack !== 1'b0)
+          fail("core_ready or ack rose after a core reset while req was still high");
+        ring_clk_stop = 1'b0;
+      end
+    join
+    wait_ring_ready();
+    watch_effect = 1'b0;
+    ring_read(8'h06, 2, got, bad_read, d);
+    if (!err || effect_after || effect_before || d != 32'd0)
+      fail($sformatf("write held across a core reset: err %0d, NUM_EDGES %h", err, d));
+    check_case("req held across a core reset by a stalled ring clock: refused, no effect", mark);
 
     // ring reset alone in mid-packet; the core side carries on
     mark = errors;
