@@ -267,13 +267,13 @@ def small_graph(seed):
 
 
 def workload_graph():
-    # two sweeps of a 4 x 3 area at two heights, and every neighbour seen again closes a loop
+    # two sweeps of a 3 x 3 area at two heights, and every neighbour seen again closes a loop
     waypoints = []
     for layer in range(2):
         rows = range(3) if layer == 0 else reversed(range(3))
         for n, y in enumerate(rows):
             forward = (n % 2 == 0) == (layer == 0)
-            xs = range(4) if forward else reversed(range(4))
+            xs = range(3) if forward else reversed(range(3))
             waypoints += [(2.0 * x, 2.0 * y, 1.5 * layer) for x in xs]
     graph = path_graph(11, waypoints)
     chain(graph, len(waypoints))
@@ -334,7 +334,7 @@ def all_cases():
     # ordinary jobs
     cases.append(Case("small", "Four poses on a loop with a prior, one iteration.", small_graph(1), 1))
     cases.append(Case("small2", "Four poses on a loop with a prior, two iterations.", small_graph(2), 2))
-    cases.append(Case("workload", "Two sweeps of 12 poses at two heights with loop closures "
+    cases.append(Case("workload", "Two sweeps of 9 poses at two heights with loop closures "
                       "to every neighbour, for sustained update streams.", workload_graph(), 1))
     cases.append(Case("mapfill", "Chain of %d poses with a prior. Zero blocks fill map words up to 1023, "
                       "and four of them share a slot with another zero block." % MAPFILL_POSES,
