@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# grid.tcl : power grid on M8 and M9 over the cell rails
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_db $::env(STAGE_INPUT)
+
+# ---- supply nets ----------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- core grid ------------------------------------------------------------
+
+# The M9 straps are the block's supply pins. Narrow M5 straps lift the rails,
+# since the grid repair finds no way up from M2 to the parallel M8 straps.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width $rail_strap_width -pitch $grid_strap_pitch \
+    -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $rail_strap_width}]
+add_pdn_stripe -grid core_grid -layer M8 -width $grid_strap_width -pitch $grid_strap_pitch \
+    -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $grid_strap_width}]
+add_pdn_stripe -grid core_grid -layer M9 -width $grid_strap_width -pitch $grid_strap_pitch \
+    -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $grid_strap_width}]
+
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $grid_cut_pitch
+
+# ---- macro grid -----------------------------------------------------------
+
+# The macros' supply pins are M4 bars across their width. Short M5 straps over
+# each macro cross them and carry a via stack up to the M8 straps.
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macro_grid -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset 1.0 -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M8} -max_columns 2 -cut_pitch $grid_cut_pitch
+
+pdngen
+
+# ---- checks ---------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $out_dir/grid.odb
+write_def $out_dir/grid.def

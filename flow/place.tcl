@@ -1,0 +1,73 @@
+# ---------------------------------------------------------------------------
+# place.tcl : timing-driven placement and design repair
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+# ---- design ---------------------------------------------------------------
+
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty $lib }
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The specification sets no fanout limit. This one makes the repairs build
+# trees for the wide enables of the bank stations and operand registers.
+set_max_fanout $max_fanout [current_design]
+
+# ---- global placement -----------------------------------------------------
+
+foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
+    repair_tie_fanout -separation 2 $tie_pin
+}
+
+global_placement -timing_driven -density $place_density -skip_io
+
+# ---- repair ---------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# ---- detailed placement ---------------------------------------------------
+
+detailed_placement
+
+# Legalisation moves the repair buffers, and a few long nets miss their slew
+# limit again. The electrical repair then slows the long bank read buses, so
+# timing repair and legalisation run once more after it.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---- reports --------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators    > $out_dir/electrical.rpt
+report_design_area > $out_dir/summary.rpt
+report_wns -digits 1 >> $out_dir/summary.rpt
+report_tns -digits 1 >> $out_dir/summary.rpt
+
+set threshold_count [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> threshold]} {
+        dict incr threshold_count $threshold
+    }
+}
+set summary [open $out_dir/summary.rpt a]
+set cells [tcl::mathop::+ {*}[dict values $threshold_count]]
+dict for {threshold count} $threshold_count {
+    puts $summary [format "cells %-2s %6d  %5.1f %%" $threshold $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
+
+write_db  $out_dir/place.odb
+write_def $out_dir/place.def
