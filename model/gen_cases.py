@@ -312,6 +312,56 @@ def fill_spare_entries(columns):
     return columns, spare
 
 
+def prior_graph(seed, waypoints):
+    graph = path_graph(seed, waypoints)
+    for pose in range(len(waypoints)):
+        graph.add_prior(pose)
+    return graph
+
+
+# --------------------------------------------------------------- pivot sweep --
+
+SEED_ENTRIES = 256
+SWEEP_NOISE = 0.002
+
+
+def rsqrt_entry_value(entry, power):
+    """Middle of the interval of an rsqrt seed entry, at exponent power or power + 1."""
+    exponent = power + ((entry >> 7) - power) % 2
+    return (1.0 + ((entry & 127) + 0.5) / 128.0) * 2.0 ** exponent
+
+
+def divide_entry_value(entry, power):
+    """Middle of the interval of a reciprocal seed entry, at exponent power."""
+    return (1.0 + (entry + 0.5) / 256.0) * 2.0 ** power
+
+
+def pivot_sweep_graph():
+    # Pose p puts s1 on divide entry p, with the exponent parity of p, so s1 alone also meets
+    # every rsqrt entry. The step stays small enough not to move s1 or s2 out of their intervals.
+    graph = Graph(31)
+    rng = graph.rng
+    for pose in range(SEED_ENTRIES):
+        rotation = rotation_from_vector(random_vector(rng, math.pi))
+        position = np.array([0.5 * (pose % 16), 0.5 * (pose // 16), 0.0])
+        graph.truth.append((rotation, position))
+
+        # s2 on the rsqrt entry of s1 with the other exponent parity
+        s1 = divide_entry_value(pose, pose % 2)
+        s2 = rsqrt_entry_value((((pose % 2) << 7) | (pose >> 1)) ^ 128, 0)
+        scale = np.diag([math.sqrt(s1), math.sqrt(s2), 1.0])
+        noisy = rotation @ rotation_from_vector(random_vector(rng, SWEEP_NOISE))
+        graph.initial.append((scale @ noisy, position + random_vector(rng, 0.05)))
+
+        # factorization pivots are the diagonal of omega
+        omega = np.diag([rsqrt_entry_value((6 * pose + d) % SEED_ENTRIES, 13) for d in range(6)])
+        graph.add_prior(pose, omega=omega)
+    return graph
+
+
+OVERFLOW_INFORMATION = 1e37
+
+
 def error_case(name, text, code, info, seed=5, iterations=1, graph=None, drop=()):
     case = Case(name, text, graph or small_graph(seed), iterations, drop=drop)
     case.expect_error(code, info)
@@ -339,6 +389,9 @@ def all_cases():
     cases.append(Case("mapfill", "Chain of %d poses with a prior. Zero blocks fill map words up to 1023, "
                       "and four of them share a slot with another zero block." % MAPFILL_POSES,
                       mapfill_graph(), 1, spare=fill_spare_entries))
+    cases.append(Case("pivot_sweep", "One prior a pose. The factorization pivots and the update's s1 and s2 "
+                      "meet every rsqrt seed entry, and s1 meets every divide seed entry.",
+                      pivot_sweep_graph(), 1))
 
     # configuration at start
     case = error_case("cfg_poses0", "No poses.", model.ERR_CONFIG, 0)
@@ -378,9 +431,27 @@ def all_cases():
     cases.append(error_case("pivot_nan", "An infinite information element gives column 1 an infinite pivot.",
                             model.ERR_PIVOT, 1, graph=graph))
 
-    # missing fill block
+    graph = prior_graph(8, [(0, 0, 0), (2, 0, 0), (4, 0, 0)])
+    rotation, translation = graph.initial[1]
+    graph.initial[1] = (np.diag([1.0, 2.0 ** -70, 1.0]) @ rotation, translation)
+    cases.append(error_case("pivot_update", "Row 1 of pose 1 is scaled by 2^-70, so s2 of its update flushes "
+                            "to zero.", model.ERR_PIVOT, 1, graph=graph))
+
+    # missing blocks
     cases.append(error_case("map_miss", "The map lacks fill block (3, 1), which column 0 updates.",
                             model.ERR_MAP_MISS, 1, drop=((3, 1),)))
+    graph = path_graph(9, [(0, 0, 0), (2, 0, 0), (4, 0, 0)])
+    chain(graph, 3)
+    graph.add_prior(0)
+    cases.append(error_case("map_miss_lin", "The map lacks block (2, 1) of the relative edge from pose 1 "
+                            "to pose 2.", model.ERR_MAP_MISS, 1, graph=graph, drop=((2, 1),)))
+
+    # overflow
+    graph = path_graph(10, [(0, 0, 0), (12, 0, 0)])
+    graph.add_relative(1, 0, omega=OVERFLOW_INFORMATION * np.eye(6))
+    graph.add_prior(0)
+    cases.append(error_case("fp_overflow", "Information 1e37 on an edge 12 long overflows H_11, "
+                            "and column 1 has an infinite pivot.", model.ERR_PIVOT, 1, graph=graph))
     return cases
 
 

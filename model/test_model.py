@@ -7,11 +7,12 @@ import os
 import numpy as np
 import pytest
 
+import fp32
 import gen_cases
 import pgo_model as model
 
 CASES_DIR = gen_cases.CASES_DIR
-GOOD_CASES = ["small", "small2", "workload", "mapfill"]
+GOOD_CASES = ["small", "small2", "workload", "mapfill", "pivot_sweep"]
 ERROR_CASES = {
     "cfg_poses0": (model.ERR_CONFIG, 0),
     "cfg_poses257": (model.ERR_CONFIG, 0),
@@ -24,7 +25,17 @@ ERROR_CASES = {
     "pivot_neg": (model.ERR_PIVOT, 2),
     "pivot_nan": (model.ERR_PIVOT, 1),
     "map_miss": (model.ERR_MAP_MISS, 1),
+    "pivot_update": (model.ERR_PIVOT, 1),
+    "map_miss_lin": (model.ERR_MAP_MISS, 1),
+    "fp_overflow": (model.ERR_PIVOT, 1),
 }
+ERROR_PHASES = {
+    "pivot_update": "update",
+    "map_miss_lin": "linearize",
+    "fp_overflow": "factor",
+}
+PHASES = ["clear", "linearize", "factor", "solve", "update"]
+LARGEST_FINITE = fp32.from_bits(0x7F7FFFFF)
 CASE_FILES = ["README.txt", "edges.hex", "expect_poses.hex", "map.hex", "params.hex", "poses.hex"]
 
 
@@ -50,6 +61,45 @@ class CaseFiles:
             iterations = self.num_iters
         return model.PgoJob(self.map_words, self.pose_words, self.edge_words,
                             self.num_poses, self.num_edges, iterations)
+
+
+def failing_phase(case):
+    job = case.job()
+    job.start()
+    job.load()
+    for _ in range(case.num_iters):
+        for phase in PHASES:
+            try:
+                getattr(job, phase)()
+            except model.JobError:
+                return phase
+    return None
+
+
+class PivotOperands:
+    """Records the operands the job hands to the pivot unit."""
+
+    def __init__(self, monkeypatch):
+        self.roots = []
+        self.divisors = []
+        monkeypatch.setattr(model, "rsqrt", self.rsqrt)
+        monkeypatch.setattr(model, "div", self.div)
+
+    def rsqrt(self, x):
+        self.roots.append(x)
+        return fp32.rsqrt(x)
+
+    def div(self, a, b):
+        self.divisors.append(b)
+        return fp32.div(a, b)
+
+
+def rsqrt_entry(x):
+    return ((((x >> 23) & 1) ^ 1) << 7) | ((x >> 16) & 0x7F)
+
+
+def divide_entry(b):
+    return (b >> 15) & 0xFF
 
 
 def largest_difference(poses, reference):
@@ -111,6 +161,26 @@ def test_workload_converges():
     assert costs[1] < 0.01 * costs[0]
     assert costs[2] <= costs[1]
     assert abs(costs[3] - optimum) < 1e-4 * optimum
+
+
+def test_pivot_sweep_reaches_every_seed_entry(monkeypatch):
+    operands = PivotOperands(monkeypatch)
+    case = CaseFiles("pivot_sweep")
+    job = case.job()
+    stored = job.run()
+
+    assert job.error_code == model.ERR_NONE
+    assert stored == case.expect_poses
+    assert all(model.is_positive_normal(x) for x in operands.roots + operands.divisors)
+
+    # the entries are the ones the seed functions read
+    for x in operands.roots:
+        assert fp32.rsqrt_seed(x) & 0x7FFFFF == fp32.RSQRT_TABLE[rsqrt_entry(x)] << 13
+    for b in operands.divisors:
+        assert fp32.recip_seed(b) & 0x7FFFFF == fp32.RECIP_TABLE[divide_entry(b)] << 13
+
+    assert {rsqrt_entry(x) for x in operands.roots} == set(range(len(fp32.RSQRT_TABLE)))
+    assert {divide_entry(b) for b in operands.divisors} == set(range(len(fp32.RECIP_TABLE)))
 
 
 # ------------------------------------------------------------------- map walk --
@@ -249,6 +319,29 @@ def test_error_case(name):
     assert case.params[3:6] == [code, info, gen_cases.NOT_CHECKED]
     assert case.expect_poses == case.pose_words
     assert len(case.pose_words) == model.POSE_WORDS * case.num_poses
+
+
+@pytest.mark.parametrize("name", sorted(ERROR_PHASES))
+def test_error_phase(name):
+    assert failing_phase(CaseFiles(name)) == ERROR_PHASES[name]
+
+
+def test_fp_overflow_case_overflows(monkeypatch):
+    overflows = []
+
+    def recording_fma(a, b, c):
+        finite = not any(fp32.is_inf(x) or fp32.is_nan(x) for x in (a, b, c))
+        if finite and abs(fp32.from_bits(a) * fp32.from_bits(b)) > LARGEST_FINITE:
+            overflows.append((a, b, c))
+        return fp32.fma(a, b, c)
+
+    monkeypatch.setattr(model, "fma", recording_fma)
+    case = CaseFiles("fp_overflow")
+    job = case.job()
+    job.run()
+    assert overflows
+    assert all(fp32.is_inf(fp32.fma(a, b, c)) for a, b, c in overflows)
+    assert (job.error_code, job.error_info) == ERROR_CASES["fp_overflow"]
 
 
 # ---------------------------------------------------------------- generator --
