@@ -244,10 +244,13 @@ module oruro_pgo_tb;
   endtask
 
   // Bases are 16-byte aligned and rarely 4 KB aligned, so bursts split at 4 KB.
+  // The high bytes differ, so the three images never overlap.
   task automatic choose_bases();
-    map_base  = {8'h3A, 32'h0001_0000} + 40'(16 * draw_below(random_state, 256));
-    pose_base = {8'h5C, 32'h0020_0F00} + 40'(16 * draw_below(random_state, 256));
-    edge_base = {8'hA7, 32'h0400_0000} + 40'(16 * draw_below(random_state, 256));
+    logic [7:0] high;
+    high      = 8'(draw(random_state));
+    map_base  = {high,         20'(draw(random_state)), 12'h000} + 40'(16 * draw_below(random_state, 256));
+    pose_base = {high ^ 8'h55, 20'(draw(random_state)), 12'hF00} + 40'(16 * draw_below(random_state, 256));
+    edge_base = {high ^ 8'hAA, 20'(draw(random_state)), 12'h000} + 40'(16 * draw_below(random_state, 256));
   endtask
 
   // Copies the case into DRAM. The block may write only the pose image.
@@ -324,7 +327,7 @@ module oruro_pgo_tb;
       wait (csr_call);
       ring.csr_access(HOST_NODE, csr_call_write, csr_call_address, csr_call_value, data, error);
       if (error)
-        fail($sformatf("%s of CSR %h got an error response", csr_call_write ? "write" : "read", csr_call_address));
+        fail($sformatf("%s of CSR %h got an error response", access_name(csr_call_write), csr_call_address));
       if (csr_call_compare && data !== csr_call_value)
         fail($sformatf("%s: CSR %h reads %h, expected %h", csr_call_what, csr_call_address, data, csr_call_value));
       csr_call_result = data;

@@ -79,6 +79,8 @@ module pgo_tb_dram
   int           stall_write_burst;
   int           stall_write_beat;
   bit           stall_release;
+  bit           hold_read_address;
+  bit           hold_write_address;
 
   // ------------------------------------------------------------------ observed
   longint       cycle;
@@ -148,6 +150,8 @@ module pgo_tb_dram
     stall_write_burst    = -1;
     stall_write_beat     = 0;
     stall_release        = 0;
+    hold_read_address    = 0;
+    hold_write_address   = 0;
     writes_allowed       = 0;
     map_base             = '0;
     write_base           = '0;
@@ -190,11 +194,13 @@ module pgo_tb_dram
   endtask
 
   task automatic disarm();
-    error_read_burst  = -1;
-    error_write_burst = -1;
-    stall_read_burst  = -1;
-    stall_write_burst = -1;
-    stall_release     = 0;
+    error_read_burst   = -1;
+    error_write_burst  = -1;
+    stall_read_burst   = -1;
+    stall_write_burst  = -1;
+    stall_release      = 0;
+    hold_read_address  = 0;
+    hold_write_address = 0;
   endtask
 
   task automatic forget_traffic();
@@ -362,7 +368,7 @@ module pgo_tb_dram
     end
     ar_held    = arvalid && !arready;
     ar_payload = {arid, araddr, arlen};
-    arready   <= draw_below(random_state, 100) < ready_percent;
+    arready   <= draw_below(random_state, 100) < ready_percent && !hold_read_address;
 
     // R beat taken
     if (rvalid && !rready)
@@ -386,7 +392,7 @@ module pgo_tb_dram
       if (read_queue.size() > 0 && cycle >= read_queue[0].ready_at) begin
         burst   = read_queue[0];
         stalled = burst.region == stall_read_region && burst.index == stall_read_burst &&
-                  read_beat >= stall_read_beat && !stall_release;
+                  read_beat >= ((stall_read_beat < burst.beats) ? stall_read_beat : burst.beats - 1) && !stall_release;
         if (stalled)
           stall_reached = 1;
         if (!stalled && draw_below(random_state, 100) < valid_percent) begin
@@ -440,7 +446,7 @@ module pgo_tb_dram
       address_taken = 1;
     aw_held    = awvalid && !awready;
     aw_payload = {awid, awaddr, awlen};
-    awready   <= draw_below(random_state, 100) < ready_percent;
+    awready   <= draw_below(random_state, 100) < ready_percent && !hold_write_address;
 
     // W hold and stability
     if (w_held) begin
@@ -482,7 +488,8 @@ module pgo_tb_dram
     end
     w_held    = wvalid && !wready;
     w_payload = {wdata, wstrb, wlast};
-    stalled   = write_open && write_index == stall_write_burst && write_beat >= stall_write_beat && !stall_release;
+    stalled   = write_open && write_index == stall_write_burst && !stall_release &&
+                write_beat >= ((stall_write_beat < write_beat + write_owed) ? stall_write_beat : write_beat + write_owed - 1);
     if (stalled)
       stall_reached = 1;
     wready   <= draw_below(random_state, 100) < ready_percent && !stalled;

@@ -67,6 +67,12 @@ package pgo_tb_pkg;
 
   int failures = 0;
 
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   // xorshift generator, so that every simulator draws the same stream
   function automatic int unsigned draw(ref int unsigned state);
     state ^= state << 13;

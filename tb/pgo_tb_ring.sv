@@ -179,7 +179,7 @@ module pgo_tb_ring
       await_response(host, response, arrived);
       if (!arrived)
         fail($sformatf("no response to the %s of CSR %h from node %0d within %0d ring cycles",
-                       call_write[slot] ? "write" : "read", address, host, response_timeout));
+                       access_name(call_write[slot]), address, host, response_timeout));
       check_response(response, call_write[slot], host);
       if (!call_write[slot] && response.flits[1] && response.flits[47:16] != 32'd0)
         fail($sformatf("error response to a read carries data %h, the specification gives 0", response.flits[47:16]));
@@ -201,11 +201,11 @@ module pgo_tb_ring
     logic [15:0] head;
     head = response.flits[15:0];
     if (head[15:14] != (write ? WRITE_RESPONSE : READ_RESPONSE))
-      fail($sformatf("response kind %0d to a %s request", head[15:14], write ? "write" : "read"));
+      fail($sformatf("response kind %0d to a %s request", head[15:14], access_name(write)));
     if (head[13:8] != host || head[7:2] != BLOCK_NODE || head[0] != 1'b0)
       fail($sformatf("response header %h: destination %0d, source %0d, bit 0 %b", head, head[13:8], head[7:2], head[0]));
     if (response.length != (write ? 1 : 3))
-      fail($sformatf("%s response of %0d flits", write ? "write" : "read", response.length));
+      fail($sformatf("%s response of %0d flits", access_name(write), response.length));
   endtask
 
   task automatic csr_read(input logic [7:0] address, output logic [31:0] data, output bit error);

@@ -122,7 +122,8 @@
   endtask
 
   // ================================================================== AXI errors
-  // +part=N runs only the Nth error (1 to 4) and its clean job.
+  // +part=N runs only the Nth error (1 to 4) and its clean job. Clean jobs load and
+  // store only (K = 0), except the last, which runs the whole case.
   task automatic run_errors_axi();
     int part;
     if (!$value$plusargs("part=%d", part))
@@ -141,7 +142,7 @@
       dram.error_read_response = 2'd2;
       arm_read_error(0, 1, 6);
       run_loaded(case_iters, ERR_SLVERR, 32'hFFFF_FFFF, 0, "read SLVERR");
-      run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after read SLVERR");
+      run_loaded(0, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after read SLVERR");
     end
 
     // write SLVERR on the second STORE burst
@@ -152,7 +153,7 @@
       run_loaded(case_iters, ERR_SLVERR, 32'hFFFF_FFFF, 1, "write SLVERR");
       if (dram.written_beats < 1)
         fail("write SLVERR: the first STORE burst, completed before the error, left no pose in DRAM");
-      run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after write SLVERR");
+      run_loaded(0, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after write SLVERR");
     end
 
     // read DECERR in the middle of an edge record
@@ -161,15 +162,18 @@
       dram.error_read_response = 2'd3;
       arm_read_error(2, 1, 4);
       run_loaded(case_iters, ERR_DECERR, 32'hFFFF_FFFF, 0, "read DECERR");
-      run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after DECERR");
+      run_loaded(0, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after DECERR");
     end
 
     // write DECERR on the first STORE burst
+    // The pose image moves to the complement of its address bits 35:12, so that a STORE
+    // burst split at 4 KB is seen with both values of each page bit.
     if (part == 0 || part == 4) begin
       note("DECERR on a STORE burst");
+      pose_base = {pose_base[39:36], ~pose_base[35:12], 12'hFA0};
       dram.error_write_response = 2'd3;
       arm_write_error(0, 0);
-      run_loaded(case_iters, ERR_DECERR, 32'hFFFF_FFFF, 1, "write DECERR");
+      run_loaded(0, ERR_DECERR, 32'hFFFF_FFFF, 1, "write DECERR");
       run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "clean job after write DECERR");
     end
   endtask
@@ -217,15 +221,16 @@
     logic [31:0] status;
     longint      begun;
     begun = dram.cycle;
-    while (!dram.stall_reached) begin
+    while (!dram.stall_reached && !(dram.hold_read_address && dram.ar_held) &&
+           !(dram.hold_write_address && dram.aw_held)) begin
       @(posedge clk);
       if (dram.cycle - begun > 400000)
-        fail($sformatf("%s: the job never reached the stalled burst", what));
+        fail($sformatf("%s: the job never reached the stalled transfer", what));
     end
     csr_write(CSR_CTRL, 32'h2);
     dram.start_drain_now();
 
-    // drain held open by the stalled burst
+    // drain held open by the stall
     repeat (100) @(posedge clk);
     if (irq_error || irq_done)
       fail($sformatf("%s: interrupt raised while the stalled burst was still owed", what));
@@ -233,7 +238,9 @@
     if (status[0] !== 1'b1 || status[7:4] !== 4'(PHASE_DRAIN) || status[2] !== 1'b0)
       fail($sformatf("%s: STATUS %h while draining, expected busy, phase DRAIN and no error yet", what, status));
     csr_write(CSR_CTRL, 32'h1);
-    dram.stall_release = 1;
+    dram.stall_release      = 1;
+    dram.hold_read_address  = 0;
+    dram.hold_write_address = 0;
   endtask
 
   task automatic run_abort();
@@ -242,7 +249,7 @@
     check_identity();
     traffic_on();
     load_case(case_or("small"));
-    pose_base = {pose_base[39:12], 12'hFA0};
+    pose_base = {pose_base[39:12] ^ 28'hF00_0000, 12'hFA0};
 
     // abort while an edge read burst is stalled
     note("ABORT during an edge read burst");
@@ -283,6 +290,39 @@
     compare_poses(0, "write abort");
     clear_interrupts(ERR_ABORT);
 
+    // abort while an AR is held by ARREADY
+    note("ABORT while an AR waits for ARREADY");
+    place_case(case_poses, 0, case_iters == 0);
+    program_job(case_poses, case_edges, case_iters);
+    start_job();
+    wait (dram.read_bursts >= 3);
+    dram.hold_read_address = 1;
+    fork
+      abort_stalled("held AR abort");
+      wait_job_end(64'd1_000_000);
+    join
+    dram.disarm();
+    check_status(ERR_ABORT, "held AR abort");
+    compare_poses(0, "held AR abort");
+    clear_interrupts(ERR_ABORT);
+
+    // abort while the first AW is held by AWREADY
+    note("ABORT while an AW waits for AWREADY");
+    place_case(case_poses, 1, 1);
+    program_job(case_poses, case_edges, 0);
+    dram.hold_write_address = 1;
+    start_job();
+    fork
+      abort_stalled("held AW abort");
+      wait_job_end(64'd1_000_000);
+    join
+    dram.disarm();
+    check_status(ERR_ABORT, "held AW abort");
+    if (dram.write_bursts != 1)
+      fail($sformatf("held AW abort: %0d write bursts, expected only the held one", dram.write_bursts));
+    compare_poses(0, "held AW abort");
+    clear_interrupts(ERR_ABORT);
+
     // restart
     note("restart after ABORT");
     run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "restart after abort");
@@ -291,61 +331,78 @@
   // ================================================================== core reset
   task automatic run_core_reset();
     logic [31:0] data;
+    logic [31:0] status;
     bit          error;
     bit          first_error;
     reset_both();
     check_identity();
     traffic_on();
     load_case(case_or("small"));
-    place_case(case_poses, 1, 0);
-    program_job(case_poses, case_edges, case_iters);
-    start_job();
 
-    // core reset in mid-job, during a CSR request packet
-    wait (dram.read_bursts >= 6);
-    ring.wait_quiet(2);
-    ring.foreign_enable = 0;
-    fork
-      begin
-        ring.csr_access(HOST_NODE, 0, CSR_STATUS, 32'd0, data, first_error);
+    // first while the map loads, then in FACTOR
+    for (int moment = 0; moment < 2; moment++) begin
+      place_case(case_poses, 1, 0);
+      program_job(case_poses, case_edges, case_iters);
+      start_job();
+      if (moment == 0) begin
+        note("core reset while the map loads");
+        wait (dram.read_bursts >= 6);
+      end else begin
+        note("core reset in FACTOR");
+        status = 32'h0;
+        while (status[7:4] < 4'd4) begin
+          csr_read(CSR_STATUS, status);
+          if (irq_done || irq_error)
+            fail("the job ended before the bench saw phase FACTOR");
+        end
       end
-      begin
-        wait (ring.busy_sending && !ring.sending.foreign);
-        @(negedge ring_clk);
-        rst_n = 0;
-        traffic_on();
-      end
-    join
-    if (!first_error)
-      fail($sformatf("the STATUS read cut by a core reset got data %h and no error", data));
 
-    // requests while the core is in reset
-    repeat (6) @(posedge ring_clk);
-    ring.csr_read(CSR_NUM_POSES, data, error);
-    if (!error)
-      fail($sformatf("a read during core reset got data %h and no error", data));
-    repeat (20) @(posedge ring_clk);
-    if (irq_done || irq_error)
-      fail("an interrupt pin is high during core reset");
+      // reset during a CSR request packet
+      ring.wait_quiet(2);
+      ring.foreign_enable = 0;
+      fork
+        begin
+          ring.csr_access(HOST_NODE, 0, CSR_STATUS, 32'd0, data, first_error);
+        end
+        begin
+          wait (ring.busy_sending && !ring.sending.foreign);
+          @(negedge ring_clk);
+          rst_n = 0;
+          traffic_on();
+        end
+      join
+      if (!first_error)
+        fail($sformatf("the STATUS read cut by a core reset got data %h and no error", data));
 
-    // an access in the first ring cycle after the reset
-    ring.wait_quiet(2);
-    ring.foreign_enable = 0;
-    #(draw_below(random_state, 9000) / 1000.0);
-    rst_n = 1;
-    ring.csr_read(CSR_NUM_POSES, data, error);
-    if (!error && data !== 32'h0)
-      fail($sformatf("NUM_POSES read right after core reset gave %h without error; the reset value is 0", data));
-    if (error)
-      note("access in the first ring cycle after core reset: error response");
-    else
-      note("access in the first ring cycle after core reset: reset value");
-    traffic_on();
-    wait_core_ready();
-    check_reset_values("after core reset");
+      // requests while the core is in reset
+      repeat (6) @(posedge ring_clk);
+      ring.csr_read(CSR_NUM_POSES, data, error);
+      if (!error)
+        fail($sformatf("a read during core reset got data %h and no error", data));
+      repeat (20) @(posedge ring_clk);
+      if (irq_done || irq_error)
+        fail("an interrupt pin is high during core reset");
 
-    // a clean job after the reset
-    run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "job after core reset");
+      // an access in the first ring cycle after the reset
+      ring.wait_quiet(2);
+      ring.foreign_enable = 0;
+      #(draw_below(random_state, 9000) / 1000.0);
+      rst_n = 1;
+      ring.csr_read(CSR_NUM_POSES, data, error);
+      if (!error && data !== 32'h0)
+        fail($sformatf("NUM_POSES read right after core reset gave %h without error; the reset value is 0", data));
+      if (error)
+        note("access in the first ring cycle after core reset: error response");
+      else
+        note("access in the first ring cycle after core reset: reset value");
+      traffic_on();
+      wait_core_ready();
+      check_reset_values("after core reset");
+
+      // a clean job after the reset
+      // The first one only loads and stores, to keep the run short.
+      run_loaded((moment == 0) ? 0 : case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "job after core reset");
+    end
   endtask
 
   // ================================================================== short core reset
