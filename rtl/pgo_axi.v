@@ -464,7 +464,8 @@ module pgo_axi (
   assign m_axi_awvalid = aw_valid;
   assign m_axi_wdata = w_data;
   assign m_axi_wstrb = {16{w_strb}};
-  assign m_axi_wlast = w_last;
+  // w_last has no reset, so it is gated by the valid to keep the output known before the first beat
+  assign m_axi_wlast = w_last & w_valid;
   assign m_axi_wvalid = w_valid;
   assign m_axi_bready = b_ready;
 
