@@ -55,12 +55,16 @@ set_output_delay {*}$core_reference -min 0   $axi_outputs
 set_output_delay {*}$core_reference -max 420 [get_ports {irq_done irq_error}]
 set_output_delay {*}$core_reference -min 0   [get_ports {irq_done irq_error}]
 
-# ---- scan ports (clk) -----------------------------------------------------
+# ---- scan ports ----------------------------------------------------------
 
-set_input_delay  {*}$core_reference -max 330 [get_ports scan_in*]
-set_input_delay  {*}$core_reference -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 330 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0   [get_ports scan_out*]
+# Chains 0 to 14 hold clk flops and chain 15 the ring_clk flops, so each port pair takes its chain's clock.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+
+set_input_delay  {*}$core_reference -max 330 $core_scan_in
+set_input_delay  {*}$core_reference -min 0   $core_scan_in
+set_output_delay {*}$core_reference -max 330 $core_scan_out
+set_output_delay {*}$core_reference -min 0   $core_scan_out
 
 # ---- register ring (ring_clk) ---------------------------------------------
 
@@ -70,6 +74,11 @@ set_input_delay  {*}$ring_reference -max 5000 [get_ports ring_in_*]
 set_input_delay  {*}$ring_reference -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_reference -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_reference -min 0    [get_ports ring_out_*]
+
+set_input_delay  {*}$ring_reference -max 330  [get_ports {scan_in[15]}]
+set_input_delay  {*}$ring_reference -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_reference -max 330  [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_reference -min 0    [get_ports {scan_out[15]}]
 
 # ---- crossings ------------------------------------------------------------
 

@@ -31,7 +31,7 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
@@ -41,12 +41,12 @@ reason = "asynchronous reset pins, each through a two-flop synchroniser in its o
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_req", "csr_ack", "core_ready"]
+from   = ["u_ring_node.req_q", "u_csr.ack", "u_csr.ready"]
 reason = "CSR handshake levels: request into clk, acknowledge and core-ready into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["ring_write", "ring_addr", "ring_wdata", "csr_rdata", "csr_err"]
+from   = ["u_ring_node.write_q", "u_ring_node.addr_q", "u_ring_node.wdata_q", "u_csr.rdata_q", "u_csr.err_q"]
 reason = "handshake data held stable while its request or acknowledge level is high"
 
 # ---------------------------------------------------------------- implementation
