@@ -27,6 +27,10 @@ foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
 
 global_placement -timing_driven -density $place_density -skip_io
 
+# ---- scan chains ----------------------------------------------------------
+
+source flow/stitch.tcl
+
 # ---- repair ---------------------------------------------------------------
 
 estimate_parasitics -placement

@@ -12,6 +12,9 @@ PINS_WEST_IN = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 PINS_TOP_IN = {"N": True, "FN": True, "S": False, "FS": False}
 EDGE_TOLERANCE = 1.0
 ROW_HEIGHT = 0.27
+CHAIN_COUNT = 16
+RING_CHAIN = 15
+FIRST_STAGE = re.compile(r"_sync\.first_stage")
 
 PORT_SIDES = [
     (r"^clk$", "corner"),
@@ -36,11 +39,15 @@ def read_settings(path):
 def read_lefs(paths):
     sizes = {}
     blocks = {}
+    directions = {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
             width, height = map(float, re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups())
             sizes[name] = (width, height)
+            directions[name] = {pin: re.search(r"DIRECTION (\w+)", pin_body).group(1)
+                                for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S)
+                                if "DIRECTION" in pin_body}
             if "CLASS BLOCK" not in body:
                 continue
             # The clock pin tells which end the clock and address pins are at.
@@ -56,7 +63,7 @@ def read_lefs(paths):
             if max(xs) - min(xs) > 0.1 * width or clock_y is None:
                 raise SystemExit(f"check_floorplan: {name} has pins on more than one edge, or no clock pin")
             blocks[name] = {"west": sum(xs) / len(xs) < width / 2, "top": clock_y > height / 2}
-    return sizes, blocks
+    return sizes, blocks, directions
 
 
 def read_def(path):
@@ -79,6 +86,146 @@ def read_def(path):
     return die, rows, components, pins
 
 
+def read_nets(path):
+    text = open(path).read()
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    nets = {}
+    for statement in section.split(";")[1:]:
+        match = re.match(r"\s*- (\S+)(.*)", statement, re.S)
+        if match:
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    inputs = set(re.findall(r"\n\s*- (\S+) \+ NET \S+\s+\+ DIRECTION INPUT", section))
+    return nets, inputs
+
+
+def read_chains(path):
+    chains = {}
+    for line in open(path).readlines()[1:]:
+        chain, position, flop = line.split("\t")[:3]
+        chains.setdefault(int(chain), []).append((int(position), flop))
+    return {chain: [flop for _, flop in sorted(flops)] for chain, flops in chains.items()}
+
+
+# ---- scan chains ----------------------------------------------------------
+
+class Netlist:
+    def __init__(self, nets, inputs, masters, directions):
+        self.nets = nets
+        self.masters = masters
+        self.directions = directions
+        self.pin_net = {}
+        self.driver = {}
+        for net, connections in nets.items():
+            for inst, pin in connections:
+                self.pin_net[(inst, pin)] = net
+                drives = pin in inputs if inst == "PIN" else self.is_output(inst, pin)
+                if drives:
+                    self.driver.setdefault(net, []).append((inst, pin))
+
+    def is_output(self, inst, pin):
+        return self.directions.get(self.masters.get(inst), {}).get(pin) == "OUTPUT"
+
+    def clocked_flops(self, port):
+        """Flops reached from a clock port through buffers, inverters and clock gates."""
+        flops, data_pins = set(), []
+        queue, seen = [self.pin_net.get(("PIN", port))], set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.nets[net]:
+                if inst == "PIN" or self.is_output(inst, pin):
+                    continue
+                master = self.masters.get(inst, "")
+                if master.startswith("SDFH") and pin == "CLK":
+                    flops.add(inst)
+                elif master.startswith("SDFH"):
+                    data_pins.append(f"{inst}/{pin}")
+                elif master in self.directions and not master.startswith("fakeram"):
+                    queue += [self.pin_net.get((inst, out)) for out in self.directions[master]
+                              if self.is_output(inst, out)]
+        return flops, data_pins
+
+    def source(self, net):
+        """The driver of a net behind any buffers and inverters, and the number of inversions."""
+        inversions = 0
+        while True:
+            drivers = self.driver.get(net, [])
+            if len(drivers) != 1:
+                return None, inversions
+            inst, pin = drivers[0]
+            master = self.masters.get(inst, "")
+            if inst != "PIN" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                inversions += master.startswith(("INV", "CKINV"))
+                net = self.pin_net.get((inst, "A"))
+                continue
+            return drivers[0], inversions
+
+
+def check_chains(chains, netlist, scan_flops, max_fanout):
+    failures = []
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        failures.append(f"chains {sorted(chains)} are not 0 to {CHAIN_COUNT - 1}")
+
+    ring_flops, ring_data = netlist.clocked_flops("ring_clk")
+    core_flops, core_data = netlist.clocked_flops("clk")
+    for pin in ring_data + core_data:
+        failures.append(f"a clock reaches the data pin {pin}")
+
+    lengths = {chain: len(flops) for chain, flops in sorted(chains.items())}
+    core_lengths = [length for chain, length in lengths.items() if chain != RING_CHAIN]
+    print(f"chains           {len(chains)}, lengths " + " ".join(str(n) for n in lengths.values()))
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        failures.append(f"core chain lengths {min(core_lengths)} to {max(core_lengths)} differ by more than one")
+
+    ring_chain = set(chains.get(RING_CHAIN, []))
+    if ring_chain != ring_flops:
+        failures.append(f"chain {RING_CHAIN} holds {len(ring_chain - ring_flops)} flops not on ring_clk "
+                        f"and misses {len(ring_flops - ring_chain)} ring_clk flops")
+    if scan_flops - ring_flops - core_flops:
+        failures.append(f"{len(scan_flops - ring_flops - core_flops)} scan flops are on neither clock")
+
+    counts = {}
+    for flops in chains.values():
+        for flop in flops:
+            counts[flop] = counts.get(flop, 0) + 1
+    repeated = [flop for flop, count in counts.items() if count > 1]
+    missing = scan_flops - set(counts)
+    unknown = set(counts) - scan_flops
+    if repeated:
+        failures.append(f"{len(repeated)} flops listed more than once, such as {repeated[0]}")
+    if missing:
+        failures.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    if unknown:
+        failures.append(f"{len(unknown)} chain entries are no scan flop, such as {sorted(unknown)[0]}")
+
+    for chain, flops in sorted(chains.items()):
+        if flops and FIRST_STAGE.search(flops[-1]):
+            failures.append(f"chain {chain} ends on the synchroniser first stage {flops[-1]}")
+        if not flops:
+            continue
+        # The layout must hold the listed order, with buffers and inverter pairs allowed between.
+        expected = [("PIN", f"scan_in[{chain}]")] + [(flop, "QN") for flop in flops]
+        loads = [netlist.pin_net.get((flop, "SI")) for flop in flops]
+        loads.append(netlist.pin_net.get(("PIN", f"scan_out[{chain}]")))
+        for position, (net, want) in enumerate(zip(loads, expected)):
+            source, inversions = netlist.source(net)
+            if source != want or inversions % 2:
+                found = "/".join(source) if source else "no single driver"
+                failures.append(f"chain {chain} position {position}: the layout connects {found} "
+                                f"through {inversions} inversions, the list {'/'.join(want)}")
+                break
+
+    scan_en_loads = len(netlist.nets.get(netlist.pin_net.get(("PIN", "scan_en")), [])) - 1
+    print(f"scan_en fanout   {scan_en_loads} (limit {max_fanout})")
+    if scan_en_loads > max_fanout:
+        failures.append(f"scan_en drives {scan_en_loads} loads, more than {max_fanout}: no buffer tree")
+    return failures
+
+
 # ---- checks ---------------------------------------------------------------
 
 def overlaps(a, b):
@@ -91,11 +238,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--chains", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     limits = tomllib.load(open(args.limits, "rb"))
-    sizes, blocks = read_lefs(args.lefs)
+    sizes, blocks, directions = read_lefs(args.lefs)
     die, rows, components, pins = read_def(args.def_path)
     failures = []
 
@@ -104,6 +252,7 @@ def main():
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
     channel = float(settings["pin_channel"])
+    stack_gap = float(settings["stack_gap"])
 
     macros = []
     cells = []
@@ -137,9 +286,10 @@ def main():
         if north == pins_top:
             failures.append(f"{name}: {orient} turns its pins away from the centre band")
         if north:
-            above = [b for _, _, b, _ in macros if abs(b[1] - box[3]) < 1e-3 and b[0] < box[2] and box[0] < b[2]]
+            above = [b for _, _, b, _ in macros
+                     if -1e-3 < b[1] - box[3] < stack_gap + 1e-3 and b[0] < box[2] and box[0] < b[2]]
             if abs(box[3] - core[3]) > 1e-3 and not above:
-                failures.append(f"{name}: not flush with the north core edge")
+                failures.append(f"{name}: neither flush with the north core edge nor stacked under a macro")
         elif abs(box[1] - core[1]) > 1e-3:
             failures.append(f"{name}: not flush with the south core edge")
         facing = [b for _, _, b, _ in macros if b[1] < box[3] and box[1] < b[3] and b is not box]
@@ -196,6 +346,12 @@ def main():
     print(f"scan flops       {scan}")
     if plain:
         failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+
+    # Scan chains
+    masters = {name: master for name, master, _, _, _ in components}
+    netlist = Netlist(*read_nets(args.def_path), masters, directions)
+    scan_flops = {name for name, master, _, _ in cells if master.startswith("SDFH")}
+    failures += check_chains(read_chains(args.chains), netlist, scan_flops, int(settings["max_fanout"]))
 
     # Threshold mix
     logic = [master for _, master, _, _ in cells if not master.startswith(("TAPCELL", "FILL", "DECAP"))]
