@@ -15,14 +15,17 @@ FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 GRID_DIR      := $(FLOW_DIR)/grid
 SCAN_DIR      := $(FLOW_DIR)/scan
 PLACE_DIR     := $(FLOW_DIR)/place
+CTS_DIR       := $(FLOW_DIR)/cts
+ROUTE_DIR     := $(FLOW_DIR)/route
+GDS_DIR       := $(FLOW_DIR)/gds
 PICTURE       := doc/layout_placed.png
 SIGNOFF_TOML  := signoff/oruro_pgo.toml
 
-.PHONY: all flow synth floorplan grid scan place picture check-floorplan early ci FORCE
+.PHONY: all flow synth floorplan grid scan place cts route gds picture check-floorplan early ci FORCE
 
-all: flow picture
+all: flow gds picture
 
-flow: place
+flow: route
 
 # ---- stamps ---------------------------------------------------------------
 
@@ -85,7 +88,7 @@ $(SCAN_DIR)/scan.odb: $(SCAN_DIR)/inputs.sha
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/scan.odb FORCE
-	$(call stamp,$(SCAN_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl flow/settings.tcl flow/config.mk)
+	$(call stamp,$(SCAN_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl flow/stitch.tcl flow/settings.tcl flow/config.mk)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,place,STAGE_DIR=$(@D) STAGE_INPUT=$(SCAN_DIR)/scan.odb $(PNR_RUN) flow/place.tcl)
@@ -108,10 +111,67 @@ $(PICTURE): $(PLACE_DIR)/place.def flow/picture.tcl
 
 check-floorplan: $(PLACE_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl \
-	    --limits signoff/oruro_pgo.limits.toml --lefs $(CELL_LEFS) $(MACRO_LEFS)
+	    --limits signoff/oruro_pgo.limits.toml --lefs $(CELL_LEFS) $(MACRO_LEFS) --chains $(PLACE_DIR)/chains.tsv
 
 early: $(PLACE_DIR)/place.odb
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DIR)/place.def
+
+# ---- plan checks ----------------------------------------------------------
+
+PLAN_DIR      := build/plan
+BUS_PLAN      := flow/bus_plan.csv
+PLAN_CORNERS  := SS TT FF
+
+# The latest database is checked: routed if there is one, else placed (bus
+# plan) or after the tree (clock report).
+PLAN_DB       ?= $(firstword $(wildcard $(ROUTE_DIR)/route.odb) $(PLACE_DIR)/place.odb)
+PLAN_SPEF     ?= $(if $(filter $(ROUTE_DIR)/route.odb,$(PLAN_DB)),$(wildcard $(ROUTE_DIR)/route.spef))
+CLOCK_DB      ?= $(firstword $(wildcard $(ROUTE_DIR)/route.odb $(CTS_DIR)/cts.odb) $(PLACE_DIR)/place.odb)
+CLOCK_SPEF    ?= $(if $(filter $(ROUTE_DIR)/route.odb,$(CLOCK_DB)),$(wildcard $(ROUTE_DIR)/route.spef))
+
+.PHONY: bus-plan clock-report
+
+bus-plan: $(PLAN_DB) $(BUS_PLAN)
+	@mkdir -p $(PLAN_DIR)
+	@rm -f $(PLAN_DIR)/bus_plan.rpt
+	@BUS_PLAN_DESIGN=$(PLAN_DB) BUS_PLAN_TABLE=$(BUS_PLAN) BUS_PLAN_SPEF=$(PLAN_SPEF) \
+	    BUS_PLAN_REPORT=$(PLAN_DIR)/bus_plan.rpt $(PNR_RUN) scripts/check_bus_plan.tcl \
+	    > $(PLAN_DIR)/bus_plan.log 2>&1; status=$$?; \
+	    if [ -f $(PLAN_DIR)/bus_plan.rpt ]; then cat $(PLAN_DIR)/bus_plan.rpt; else tail -n 20 $(PLAN_DIR)/bus_plan.log; fi; \
+	    exit $$status
+
+# One session a corner, since the timer mixes corners that are loaded together.
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(PLAN_DIR)
+	@rm -f $(PLAN_DIR)/clock.rpt $(foreach corner,$(PLAN_CORNERS),$(PLAN_DIR)/clock_$(corner).txt)
+	@for corner in $(PLAN_CORNERS); do \
+	    CLOCK_DESIGN=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	        CLOCK_FIGURES=$(PLAN_DIR)/clock_$$corner.txt $(PNR_RUN) scripts/clock_report.tcl \
+	        > $(PLAN_DIR)/clock_$$corner.log 2>&1 || { tail -n 20 $(PLAN_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	@CLOCK_SUMMARY="$(foreach corner,$(PLAN_CORNERS),$(PLAN_DIR)/clock_$(corner).txt)" CLOCK_REPORT=$(PLAN_DIR)/clock.rpt \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(PLAN_DIR)/clock.log 2>&1; status=$$?; \
+	    if [ -f $(PLAN_DIR)/clock.rpt ]; then cat $(PLAN_DIR)/clock.rpt; else tail -n 20 $(PLAN_DIR)/clock.log; fi; \
+	    exit $$status
+
+# ---- equivalence ----------------------------------------------------------
+
+# The latest netlist of the flow is checked: routed if there is one, else placed.
+EQUIV_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/route.v) $(PLACE_DIR)/place.v)
+EQUIV_DIR     ?= $(FLOW_DIR)/equiv
+EQUIV_BUDGET  ?= 1200
+
+# Scan is held off. The RTL ties the scan outputs to zero, so they leave both
+# designs. The stages of synthesis guide the search.
+EQUIV_CLOCKS  := clk ring_clk
+EQUIV_HELD    := scan_en=0
+EQUIV_REMOVED := scan_out
+
+.PHONY: equiv
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
+	@EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HELD_INPUTS="$(EQUIV_HELD)" EQUIV_REMOVED_OUTPUTS="$(EQUIV_REMOVED)" \
+	    EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_BUDGET_S=$(EQUIV_BUDGET) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 # ---- tests ----------------------------------------------------------------
 
@@ -126,6 +186,28 @@ test-units:
 	bash tests/unit/fp/run.sh
 	bash tests/unit/store/run.sh
 	bash tests/unit/io/run.sh
+
+# ---- scan shift and reset tests -------------------------------------------
+
+# The shift test takes the placed netlist by default. The routed one is given
+# as SCAN_NETLIST (make scan-shift SCAN_NETLIST=$(ROUTE_DIR)/route.v), and
+# keeps the chains of the placement.
+SCAN_NETLIST  ?= $(PLACE_DIR)/place.v
+SCAN_CHAINS   ?= $(PLACE_DIR)/chains.tsv
+
+.PHONY: scan-shift xprop
+
+scan-shift: $(SCAN_NETLIST)
+	bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_DIR)/scan_shift
+
+$(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
+	NETLIST_DB=$< NETLIST=$@ $(PNR_RUN) tests/scan/netlist.tcl > $(PLACE_DIR)/netlist.log 2>&1
+
+# The reset test takes the synthesized netlist, or an RTL folder as XPROP_DESIGN.
+XPROP_DESIGN  ?= $(SYNTH_DIR)/synth.v
+
+xprop: $(XPROP_DESIGN)
+	bash tests/xprop/run.sh $(XPROP_DESIGN) $(FLOW_DIR)/xprop
 
 bench:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -150,3 +232,35 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---- clock tree -----------------------------------------------------------
+
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/place.odb $(FUNC_SDC) flow/cts.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_INPUT=$(PLACE_DIR)/place.odb $(PNR_RUN) flow/cts.tcl)
+
+# ---- routing --------------------------------------------------------------
+
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/reports.tcl flow/settings.tcl flow/config.mk)
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
+	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/cts.odb $(PNR_RUN) flow/route.tcl)
+
+$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v: $(ROUTE_DIR)/route.odb
+
+# ---- GDS ------------------------------------------------------------------
+
+gds: $(GDS_DIR)/$(DESIGN_TOP).gds
+
+$(GDS_DIR)/$(DESIGN_TOP).gds: $(ROUTE_DIR)/route.def flow/gds.py
+	@echo "flow: gds"
+	@mkdir -p $(@D)
+	@GDS_DEF=$< GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -n 20 $(@D)/gds.log; exit 1; }

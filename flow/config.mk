@@ -36,9 +36,15 @@ export MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib \
                           $(LIB_DIR)/fakeram_256x64.lib \
                           $(LIB_DIR)/fakeram7_256x32.lib
 
+# ---- libraries, FF corner -------------------------------------------------
+
+# Hold is repaired and judged at the FF corner. The SRAMs have one view, which
+# serves both corners.
+export FAST_LIB_FILES  := $(subst _SS_,_FF_,$(LIB_FILES))
+
 # ---- cell use -------------------------------------------------------------
 
 # Scan flops come in by swap after the floorplan, and DFFHQx4 has no scan twin.
 export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 export TAP_CELL        := TAPCELL_ASAP7_75t_R
-export FILL_CELLS      := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS      := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -116,7 +116,7 @@ proc group_width {columns} {
 }
 
 proc place_group {row columns first_facing x_start} {
-    global pin_channel core_top core_bottom
+    global pin_channel core_top core_bottom stack_gap
     set orient_of [dict create north {east R180 west MX} south {east MY west R0}]
     set facing $first_facing
     set x $x_start
@@ -131,6 +131,9 @@ proc place_group {row columns first_facing x_start} {
             place_macro -macro_name [$inst getName] -location [list $x_inst $y] \
                 -orientation [dict get $orient_of $row $facing] -exact
             if {$row eq "south"} { set y [expr {$y + $height}] }
+            # Stacked macros stand apart by a few M4 pitches. Abutted, wires into
+            # pins at the shared edge broke the M4 spacing to the other macro.
+            set y [expr {$row eq "north" ? $y - $stack_gap : $y + $stack_gap}]
         }
         set x [expr {$x + [column_width $column]}]
         if {$facing eq "east"} { set x [expr {$x + $pin_channel}] }
@@ -225,8 +228,12 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {$core_width * $core_height}]
+set core_area  [expr {$core_width * $core_height}]
+set die_width  [expr {$core_right + $core_margin}]
+set die_height [expr {$core_top + $core_margin}]
 set report [open $out_dir/floorplan.rpt w]
+puts $report [format "die_um         %.2f x %.2f" $die_width $die_height]
+puts $report [format "die_area_um2   %.1f" [expr {$die_width * $die_height}]]
 puts $report [format "core_um        %.2f x %.2f" $core_width $core_height]
 puts $report [format "core_area_um2  %.1f" $core_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]

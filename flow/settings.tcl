@@ -4,17 +4,21 @@
 
 # ---- floorplan ------------------------------------------------------------
 
-# 956 rows (258.12 um) put the M4 pins of the R0 macros in the south row and of
-# the MX macros in the north row on track. The 2.16 um margin is a whole number
-# of sites, rows and M4 pitches, so core and die share one grid.
+# The placed design holds 76,640 um2 of cells, taps and macros, and a 2:1 core
+# of 137,750 um2 (972 x 9720 sites) puts that at 56 %. Rows come in steps of
+# eight (2.16 um, 45 M4 pitches), so the M4 pins of the R0 macros in the
+# south row and of the MX macros in the north row stay on track. The 2.16 um
+# margin is a whole number of sites, rows and M4 pitches, so core and die
+# share one grid.
 set core_margin            2.16
-set core_rows              956
-set core_sites             9540
+set core_rows              972
+set core_sites             9720
 set site_name              asap7sc7p5t
 
 set utilization_target     56.0
 set utilization_tolerance  6.0
 set pin_channel            5.0
+set stack_gap              0.48
 set corner_pocket          20.0
 set macro_halo_x           2.5
 set macro_halo_y           2.0
@@ -44,3 +48,19 @@ set max_fanout             24
 set slvt_share_max         32.0
 set signal_layers          {M2 M7}
 set clock_layers           {M4 M7}
+
+# ---- clock tree -----------------------------------------------------------
+
+set clock_root_cell        BUFx24_ASAP7_75t_SL
+set clock_trunk_cell       BUFx16f_ASAP7_75t_SL
+set clock_tree_cells       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_trunk_layers     {M6 M7}
+set clock_trunk_step       125.0
+set clock_root_offset      20.0
+set clock_max_skew         20.0
+set clock_max_slew         70.0
+set hold_margin            10.0
+
+# ---- routing --------------------------------------------------------------
+
+set route_layer_adjustment 0.25

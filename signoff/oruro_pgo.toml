@@ -52,4 +52,41 @@ reason = "handshake data held stable while its request or acknowledge level is h
 # ---------------------------------------------------------------- implementation
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/flow/place/place.def"
+def   = "build/flow/route/route.def"
+gds   = "build/flow/gds/oruro_pgo.gds"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "pgo_pivot"
+text   = ["recip_entry = 10'd"]
+reason = "the divide seed entries are constants equal to model/fp32.py RECIP_TABLE; the FP unit bench (tests/unit/fp) compares the pivot unit with the model on 3,300 divides whose normal divisors meet all 256 entries; the table is indexed by the b operand of each pivot operation, which a job varies mainly through the update's s1 and R[0][0], so the runs reach 72 entries and all 256 would need some 128 pose updates, about 250,000 cycles"
+
+[[coverage.exclude]]
+module = "pgo_pivot"
+text   = ["if (nan_a) begin", "end else if (operand_a[31]) begin", "end else if (inf_a) begin"]
+reason = "the sequencer checks every rsqrt operand and stops with PIVOT unless it is positive, finite and normal, so no rsqrt of a NaN, negative or infinite value is issued"
+
+[[coverage.exclude]]
+module = "pgo_fma_array"
+text   = ["row_wrap ? "]
+reason = "a dealt row wraps into the next update only when the lane count does not divide 6; the block is built with LANES = 2"
+
+[[coverage.exclude]]
+module = "pgo_seq_stream"
+text   = ["spans_two ? ", "if (spans_two && !second_op) begin"]
+reason = "a round of LANES rows crosses into a second update only when the lane count does not divide 6; the block is built with LANES = 2"
+
+[[coverage.exclude]]
+module = "pgo_fma_array"
+text   = ["(round_c == CMODE_NEXT) ? C_NEXT : C_LOOP", "default: a_pick = 32'd0;", "default: c_pick = 32'd0;"]
+reason = "round commands carry C mode ZERO or NEXT only, and no step names an unused operand source"
+
+[[coverage.exclude]]
+module = "pgo_seq*"
+text   = ["default: state <= IDLE;", "default: walk_state <= WALK_IDLE;", "default: prep_state <= PREP_IDLE;"]
+reason = "the state registers are written only with their named codes, so no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "pgo_seq"
+text   = ["default: begin"]
+reason = "the phase register is written only with the phase codes 0 to 8, so no input leads to an unused phase code"
