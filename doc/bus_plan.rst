@@ -1,0 +1,280 @@
+..
+   ===========================================================================
+   bus_plan.rst : stations, lengths and layers of the bank buses
+   ===========================================================================
+
+##########################################
+Oruro-PGO bank bus plan
+##########################################
+
+=============
+1. Bank buses
+=============
+
+Each of the twelve banks of the block store is joined to the centre of the
+block by three buses. The read data bus carries the bank's 384-bit word from
+its read station to the crossbar centre register. The write data bus carries
+the 384-bit write-back word from the row write station to the bank command
+station. The command bus carries the read request from the issue register and
+the write request from the row write station into the bank command station,
+and from there address, ce and we to the three macros. Every bus is cut by
+registers (stations) into segments of one clock cycle each.
+
+The buses of one bank are listed below, with the command bus split by its
+three sources. The bank index b runs from 0 to 5 in
+the north row (``g_north[b]``) and from 6 to 11 in the south row
+(``g_south[b]``).
+
+==============  =====  ================================  ==================================
+Bus             Bits   Signals                           Stations
+==============  =====  ================================  ==================================
+Read command    13     ``rd_valid``, ``rd_bank``,        issue register, bank command
+                       ``rd_addr``                       station
+Write command   14     ``wr_*_valid``, ``wr_*_all``,     row write station, bank command
+                       ``wr_*_bank``, ``wr_*_addr``      station
+Macro command   10     ce, we, address                   bank command station, SRAM
+Read data       384    SRAM ``rd_out``, ``rd_data``      SRAM, bank read station, centre
+                                                         register
+Write data      384    ``wr_*_data``, SRAM ``wd_in``     row write station, bank command
+                                                         station, SRAM
+==============  =====  ================================  ==================================
+
+The segments that all banks share lie inside the centre band: centre register
+to operand registers on the read path, and result register, centre write
+station and the two row write stations on the write path.
+
+=================
+2. Station chains
+=================
+
+2.1 Read path
+-------------
+
+A read takes L_RD = 5 cycles from the issue register to a lane operand
+register. The stations and the instances that hold them are listed below.
+
+=====  ====================  ======================================  ===========
+Edge   Station               Instances                               Placement
+=====  ====================  ======================================  ===========
+E0     issue register        ``u_seq.issue_*``                       centre
+E1     bank command station  ``u_store.g_*[b].u_bank.command_*``     bank b
+E2     SRAM                  ``u_store.g_*[b].u_bank.g_macro*``      bank b
+E3     bank read station     ``u_store.g_*[b].u_bank.read_data*``    bank b
+E4     centre register       ``u_xbar.centre_data*``                 centre
+E5     operand register      ``u_array.*``                           centre
+=====  ====================  ======================================  ===========
+
+Between E3 and E4 the word passes the OR chain of its row. The chain has no
+registers of its own, so it is part of the segment from the read station to
+the centre register.
+
+2.2 Write path
+--------------
+
+A write-back takes L_WB = 4 cycles from the result register to the SRAM
+write. Its stations are listed below.
+
+=====  ====================  =========================================  ===========
+Edge   Station               Instances                                  Placement
+=====  ====================  =========================================  ===========
+E0     result register       ``u_array.g_result_part*``,                centre
+                             ``u_array.result_*``
+E1     centre write station  ``u_xbar.write_*``                         centre
+E2     row write station     ``u_xbar.north_*``, ``u_xbar.south_*``     centre
+E3     bank command station  ``u_store.g_*[b].u_bank.command_*``        bank b
+E4     SRAM write            ``u_store.g_*[b].u_bank.g_macro*``         bank b
+=====  ====================  =========================================  ===========
+
+==================================
+3. Floorplan and station positions
+==================================
+
+3.1 Geometry
+------------
+
+Station positions are taken from the placed floorplan. The centre band lies
+between the macro rows at y = 86.16 um and y = 180.60 um, and the core centre
+is at (264.60, 133.38) um. The centre region is the part of the band as wide
+as the gap of the south row, from x = 192.64 um to x = 356.56 um. The banks
+occupy the macro columns given below, each 84 um deep from its core edge.
+
+=====  ======  ==================  ================================
+Bank   Row     x (um)              Band edge point (um)
+=====  ======  ==================  ================================
+0      north   2.16 to 57.32       (29.74, 180.60)
+1      north   62.32 to 117.48     (89.90, 180.60)
+2      north   117.48 to 172.64    (145.06, 180.60)
+3      north   356.56 to 411.72    (384.14, 180.60)
+4      north   411.72 to 466.88    (439.30, 180.60)
+5      north   471.88 to 527.04    (499.46, 180.60)
+6      south   22.16 to 77.32      (49.74, 86.16)
+7      south   82.32 to 137.48     (109.90, 86.16)
+8      south   137.48 to 192.64    (165.06, 86.16)
+9      south   356.56 to 411.72    (384.14, 86.16)
+10     south   411.72 to 466.88    (439.30, 86.16)
+11     south   471.88 to 527.04    (499.46, 86.16)
+=====  ======  ==================  ================================
+
+3.2 Planned positions
+---------------------
+
+The bank command station and the bank read station of bank b are planned at
+the middle of the bank's band edge, where the macro pins face the band. The
+SRAM station is the centre of the bank's three macros, because the macro pins
+run along the whole 84 um pin edge (``rd_out`` in the outer 37 um, control
+pins at the band end). Every centre station is planned at the core centre.
+
+A placed station must meet one of two rules. A bank station lies with its
+centroid within 50 um (Manhattan distance) of its bank's macros. A centre
+station lies with its centroid inside the centre region.
+
+===========
+4. Segments
+===========
+
+4.1 Lengths and repeaters
+-------------------------
+
+The length of a segment is the Manhattan distance between the planned
+positions of its two stations. Its limit is that length plus 60 um for the
+spread of a station's registers, rounded up to 10 um and never above the
+400 um wire budget of one segment. All segments are within that budget, so no
+bus needs the spare cycle of the latency limits.
+
+Repeaters are planned at one every 100 um of wire. In the kit's layer values a
+100 um piece of M6 has 1.19 kOhm and 17.6 fF, so its own wire delay (0.38 RC,
+about 8 ps) stays small beside the delay of the repeater that drives it. The
+planned count of a bit is the length divided by 100 um, rounded up, less one.
+
+The long segments of each bank are listed below. The issue register to bank
+command station, the row write station to bank command station and the bank
+read station to centre register segments all run between the band edge point
+of the bank and the core centre, so they share one length.
+
+=====  ===========  ==========  ===========
+Bank   Length (um)  Limit (um)  Repeaters
+=====  ===========  ==========  ===========
+0      282.1        350         2
+1      221.9        290         2
+2      166.8        230         1
+3      166.8        230         1
+4      221.9        290         2
+5      282.1        350         2
+6      262.1        330         2
+7      201.9        270         2
+8      146.8        210         1
+9      166.8        230         1
+10     221.9        290         2
+11     282.1        350         2
+=====  ===========  ==========  ===========
+
+A row write station drives the same write data and write command into all
+six banks of its row. Each of its bits is therefore a tree that spans the row
+(about 470 um along the band edge from bank 0 to bank 5, plus the 47 um drop
+from the centre), and the table gives the branch to each bank.
+
+The segments inside a bank (bank command station to SRAM on the command and
+write data buses, SRAM to bank read station on the read data bus) are 42 um
+long for every bank, with a limit of 110 um and no planned repeater. The seven
+segments that the banks share lie at the core centre, with a limit of 60 um
+and no planned repeater.
+
+4.2 Layers
+----------
+
+The long segments are planned on M6 along the rows with drops on M5, as M6
+runs over the macros, which block only M1 to M4. The segments inside a bank
+are planned on M4 and M5 in the pin channels, and the shared segments in the
+centre on M2 and M3. The router chooses the layers, so the check reports the
+two layers that carry the most wire on the worst path of each segment.
+
+4.3 Table
+---------
+
+``flow/bus_plan.csv`` holds one row for each segment, 91 rows in all, with the
+columns below. Instance patterns are lists of names separated by spaces, in
+which ``*`` matches any text.
+
+=========================  ======================================================
+Column                     Content
+=========================  ======================================================
+``bus``                    ``command``, ``read_data`` or ``write_data``
+``bank``                   0 to 11, or ``all``, ``north``, ``south`` for shared
+                           segments
+``width``                  bits carried
+``from_station``           launching station
+``to_station``             capturing station
+``from_instance_pattern``  instances of the launching station
+``to_instance_pattern``    instances of the capturing station, clock gates
+                           included
+``max_length_um``          length limit of section 4.1
+``layer_pair``             planned layers, horizontal first
+``planned_repeaters``      planned repeaters a bit
+=========================  ======================================================
+
+Station names are ``issue``, ``bank_command``, ``sram``, ``bank_read``,
+``centre`` and ``operand`` on the read path and ``result``, ``centre_write``,
+``row_write``, ``bank_command`` and ``sram`` on the write path.
+``bank_command``, ``sram`` and ``bank_read`` are bank stations, the others
+centre stations.
+
+========
+5. Check
+========
+
+``make bus-plan`` runs ``scripts/check_bus_plan.tcl`` in the layout tool on the
+latest database (routed when it exists, else placed) with
+``constraints/func.sdc``. For every row it finds both stations by their
+patterns, applies the placement rule of section 3.2, measures the distance
+between the station centroids against ``max_length_um`` and reports the worst
+setup slack of the paths from one station to the other. It fails on a missing
+station, a misplaced station, a segment over its limit, negative slack or a
+pair of stations with no timed path. The report is written to
+``build/plan/bus_plan.rpt``.
+
+Parasitics come from the routed SPEF when there is one, from extraction of the
+routed wires when there is no SPEF, and otherwise from global routing of the
+placed design with the kit's layer values. Clocks are propagated only when the
+database holds a clock tree. The first lines of the report name the source of
+the parasitics and the state of the clocks. ``PLAN_DB`` and ``PLAN_SPEF`` on
+the make command line select another database or parasitics file.
+
+==========
+6. Results
+==========
+
+The routed design of RTL snapshot 05b34cb65980 was checked with its
+extracted parasitics (SPEF) and propagated clocks. The outcome by segment is
+listed below. Repeaters are the buffers and inverters on the worst path of
+each segment after routing.
+
+========================================  =====  =====  ===========  ==========  ===========
+Segment                                   Rows   Pass   Worst slack  Repeaters   Longest
+                                                        (ps)         found       (um)
+========================================  =====  =====  ===========  ==========  ===========
+Command, issue to bank command            12     9      161.0        2 to 5      229
+Command, row write to bank command        12     9      137.5        1 to 5      213
+Command, bank command to SRAM             12     9      317.8        1 to 5      141
+Read data, SRAM to bank read              12     5      169.7        1 to 4      188
+Read data, bank read to centre            12     5      155.4        3 to 6      164
+Read data, centre to operand              1      1      117.4        3           35
+Write data, result to centre write        1      1      396.3        2           3
+Command, result to centre write           1      1      338.3        3           4
+Write data, centre write to row write     2      2      462.3        1           31
+Command, centre write to row write        2      2      316.2        1           14
+Write data, row write to bank command     12     12     157.1        3 to 6      275
+Write data, bank command to SRAM          12     12     251.9        1 to 5      76
+Total                                     91     68
+========================================  =====  =====  ===========  ==========  ===========
+
+Every segment has positive slack. The 23 failing rows are placement misses:
+
+* The read stations of banks 0, 1, 4, 5, 6, 10 and 11 lie 71 to 154 um from
+  their banks. The placer puts them toward the centre, where their outputs
+  go. Their segments from the SRAM are then 132 to 188 um long, over the
+  110 um limit.
+* The command registers (ce, we, address and the command clock gate) of the
+  corner banks 0, 5 and 11 lie 57 to 72 um from their banks.
+
+The worst paths of the 48 long segments run mostly on M6. M6 is among the
+two layers with the most wire on 35 of them and M4 on 26.

@@ -1,0 +1,141 @@
+# ---------------------------------------------------------------------------
+# clock_report.tcl : core clock skew, insertion delay and SLVT share
+# ---------------------------------------------------------------------------
+
+# Targets
+set skew_max_ps      60.0
+set insertion_max_ps 380.0
+set slvt_max_pct     32.0
+
+proc say {channel text} {
+    puts $text
+    puts $channel $text
+}
+
+# ---- summary of the corners -----------------------------------------------
+
+if {[info exists ::env(CLOCK_SUMMARY)]} {
+    set report [open $::env(CLOCK_REPORT) w]
+    set failures 0
+
+    # One row a corner
+    set columns "%-6s %-11s %6s %9s %9s %8s %9s %s"
+    say $report [format $columns "" "" "" insertion insertion "" "with OCV" ""]
+    say $report [format $columns corner clock sinks "min ps" "max ps" "skew ps" "skew ps" result]
+    foreach file $::env(CLOCK_SUMMARY) {
+        set channel [open $file]
+        set figures [read $channel]
+        close $channel
+        dict with figures {}
+        if {!$propagated} {
+            say $report [format $columns $corner ideal - - - - - "FAIL clk is not propagated, no clock tree in $design"]
+            incr failures
+            continue
+        }
+        set misses {}
+        if {$insertion_max > $insertion_max_ps} { lappend misses "insertion over $insertion_max_ps ps" }
+        if {$skew > $skew_max_ps} { lappend misses "skew over $skew_max_ps ps" }
+        if {[llength $misses]} { incr failures }
+        say $report [format $columns $corner propagated $sinks $insertion_min $insertion_max $skew $skew_ocv \
+            [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "ok"}]]
+    }
+
+    # Threshold mix and footer
+    set slvt_result [expr {$slvt_pct > $slvt_max_pct ? "FAIL" : "ok"}]
+    if {$slvt_result ne "ok"} { incr failures }
+    say $report ""
+    say $report [format "SLVT cells %d of %d standard cells, %.1f %% (at most %.0f %%) %s" \
+        $slvt_cells $cells $slvt_pct $slvt_max_pct $slvt_result]
+    say $report "database $design"
+    say $report "parasitics $parasitics"
+    say $report [format "targets: skew at most %.0f ps, insertion at most %.0f ps from the clk pin" $skew_max_ps $insertion_max_ps]
+    say $report "Insertion and skew use the rising edge at every clk register and SRAM clock pin, midway"
+    say $report "between early and late arrival. The skew with OCV (latest late less earliest early"
+    say $report "arrival) is not judged."
+    if {$failures} {
+        say $report "clock-report: FAIL, $failures targets missed or not measured"
+        close $report
+        exit 1
+    }
+    say $report "clock-report: PASS"
+    close $report
+    exit 0
+}
+
+# ---- design at one corner -------------------------------------------------
+
+set corner      $::env(CLOCK_CORNER)
+set design_file $::env(CLOCK_DESIGN)
+set spef_file   [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+
+# The flow names the SS views, and the other corners differ only in that field.
+foreach lib $::env(LIB_FILES) { read_liberty [string map [list _SS_ _${corner}_] $lib] }
+foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+read_db $design_file
+set block [ord::get_db_block]
+
+# Before the tree the clock port feeds several thousand sinks directly.
+set clock_net  [[$block findBTerm clk] getNet]
+set propagated [expr {[llength [$clock_net getITerms]] < 100}]
+if {$propagated} { set ::clock_tree_built 1 }
+read_sdc $::env(FUNC_SDC)
+if {$propagated} { set_propagated_clock [all_clocks] }
+
+# Parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    set parasitics "SPEF [file tail $spef_file]"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate (set_wire_rc, set_layer_rc)"
+}
+
+# ---- sinks ----------------------------------------------------------------
+
+# The timer does not count macros as registers, so their clock pins are added by name.
+set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend sinks [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/clk] }
+}
+
+# Insertion is taken midway between the early and late arrival, where the
+# derates cancel. The spread with derates is kept for reference.
+set early    [lmap pin $sinks { expr {[$pin arrival rise min] * 1e12} }]
+set late     [lmap pin $sinks { expr {[$pin arrival rise max] * 1e12} }]
+set arrivals [lmap early_time $early late_time $late { expr {($early_time + $late_time) / 2} }]
+set insertion_min [tcl::mathfunc::min {*}$arrivals]
+set insertion_max [tcl::mathfunc::max {*}$arrivals]
+set early_min     [tcl::mathfunc::min {*}$early]
+set late_max      [tcl::mathfunc::max {*}$late]
+
+# ---- threshold mix --------------------------------------------------------
+
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+
+# ---- figures --------------------------------------------------------------
+
+set figures [dict create \
+    corner        $corner \
+    design        $design_file \
+    parasitics    $parasitics \
+    propagated    $propagated \
+    sinks         [llength $sinks] \
+    insertion_min [format %.1f $insertion_min] \
+    insertion_max [format %.1f $insertion_max] \
+    skew          [format %.1f [expr {$insertion_max - $insertion_min}]] \
+    skew_ocv      [format %.1f [expr {$late_max - $early_min}]] \
+    cells         $cells \
+    slvt_cells    $slvt_cells \
+    slvt_pct      [format %.2f [expr {100.0 * $slvt_cells / $cells}]]]
+set channel [open $::env(CLOCK_FIGURES) w]
+dict for {key value} $figures { puts $channel [list $key $value] }
+close $channel
+puts $figures
