@@ -359,7 +359,45 @@ def pivot_sweep_graph():
     return graph
 
 
+# --------------------------------------------------------------- rsqrt sweep --
+
+RSQRT_POSES = 32
+RSQRT_TINY_PIVOT = (25, 2)
+RSQRT_AXIS_POSE = 31
+TINY_POWER = -123
+
+
+def rsqrt_sweep_graph():
+    # The 192 factorization pivots take entries 0 to 191, and s1 and s2 the other 64. One pivot
+    # has exponent field 4, whose only set bit is bit 2. The last pose is a scaled identity
+    # measured exactly, so its rows stay orthogonal and its g is an exact zero.
+    graph = Graph(37)
+    rng = graph.rng
+    for pose in range(RSQRT_POSES):
+        position = np.array([0.5 * (pose % 8), 0.5 * (pose // 8), 0.0])
+        powers = [13] * 6
+        if pose == RSQRT_TINY_PIVOT[0]:
+            powers[RSQRT_TINY_PIVOT[1]] = TINY_POWER
+        omega = np.diag([rsqrt_entry_value(6 * pose + d, powers[d]) for d in range(6)])
+
+        first = 6 * RSQRT_POSES + 2 * pose
+        s1 = rsqrt_entry_value(first, 0)
+        s2 = rsqrt_entry_value(first + 1, 0)
+        scale = np.diag([math.sqrt(s1), math.sqrt(s2), 1.0])
+        if pose == RSQRT_AXIS_POSE:
+            rotation = np.eye(3)
+            noisy = rotation
+        else:
+            rotation = rotation_from_vector(random_vector(rng, math.pi))
+            noisy = rotation @ rotation_from_vector(random_vector(rng, SWEEP_NOISE))
+        graph.truth.append((rotation, position))
+        graph.initial.append((scale @ noisy, position + random_vector(rng, 0.05)))
+        graph.add_prior(pose, omega=omega)
+    return graph
+
+
 OVERFLOW_INFORMATION = 1e37
+RHS_OVERFLOW_OFFSET = 100.0
 
 
 def error_case(name, text, code, info, seed=5, iterations=1, graph=None, drop=()):
@@ -392,6 +430,9 @@ def all_cases():
     cases.append(Case("pivot_sweep", "One prior a pose. The factorization pivots and the update's s1 and s2 "
                       "meet every rsqrt seed entry, and s1 meets every divide seed entry.",
                       pivot_sweep_graph(), 1))
+    cases.append(Case("rsqrt_sweep", "One prior a pose. The factorization pivots and the update's s1 and s2 "
+                      "meet every rsqrt seed entry, one pivot has exponent field 4, and the last pose's "
+                      "update divides an exact zero.", rsqrt_sweep_graph(), 1))
 
     # configuration at start
     case = error_case("cfg_poses0", "No poses.", model.ERR_CONFIG, 0)
@@ -452,6 +493,16 @@ def all_cases():
     graph.add_prior(0)
     cases.append(error_case("fp_overflow", "Information 1e37 on an edge 12 long overflows H_11, "
                             "and column 1 has an infinite pivot.", model.ERR_PIVOT, 1, graph=graph))
+
+    # Only the right-hand side overflows, in row operations, so an overflow read as a finite value
+    # would let the job end clean.
+    graph = path_graph(10, [(0, 0, 0), (2, 0, 0)])
+    graph.add_relative(1, 0, omega=OVERFLOW_INFORMATION * np.eye(6))
+    i, j, edge_type, rm, tm, omega = graph.edges[0]
+    graph.edges[0] = (i, j, edge_type, rm, tm + np.array([RHS_OVERFLOW_OFFSET, 0.0, 0.0]), omega)
+    graph.add_prior(0, omega=OVERFLOW_INFORMATION * np.eye(6))
+    cases.append(error_case("fp_overflow_rhs", "Information 1e37 on an edge measured 100 off overflows b, "
+                            "and the update of pose 0 has a NaN pivot.", model.ERR_PIVOT, 0, graph=graph))
     return cases
 
 

@@ -12,7 +12,7 @@ import gen_cases
 import pgo_model as model
 
 CASES_DIR = gen_cases.CASES_DIR
-GOOD_CASES = ["small", "small2", "workload", "mapfill", "pivot_sweep"]
+GOOD_CASES = ["small", "small2", "workload", "mapfill", "pivot_sweep", "rsqrt_sweep"]
 ERROR_CASES = {
     "cfg_poses0": (model.ERR_CONFIG, 0),
     "cfg_poses257": (model.ERR_CONFIG, 0),
@@ -28,11 +28,13 @@ ERROR_CASES = {
     "pivot_update": (model.ERR_PIVOT, 1),
     "map_miss_lin": (model.ERR_MAP_MISS, 1),
     "fp_overflow": (model.ERR_PIVOT, 1),
+    "fp_overflow_rhs": (model.ERR_PIVOT, 0),
 }
 ERROR_PHASES = {
     "pivot_update": "update",
     "map_miss_lin": "linearize",
     "fp_overflow": "factor",
+    "fp_overflow_rhs": "update",
 }
 PHASES = ["clear", "linearize", "factor", "solve", "update"]
 LARGEST_FINITE = fp32.from_bits(0x7F7FFFFF)
@@ -81,6 +83,7 @@ class PivotOperands:
 
     def __init__(self, monkeypatch):
         self.roots = []
+        self.dividends = []
         self.divisors = []
         monkeypatch.setattr(model, "rsqrt", self.rsqrt)
         monkeypatch.setattr(model, "div", self.div)
@@ -90,6 +93,7 @@ class PivotOperands:
         return fp32.rsqrt(x)
 
     def div(self, a, b):
+        self.dividends.append(a)
         self.divisors.append(b)
         return fp32.div(a, b)
 
@@ -181,6 +185,23 @@ def test_pivot_sweep_reaches_every_seed_entry(monkeypatch):
 
     assert {rsqrt_entry(x) for x in operands.roots} == set(range(len(fp32.RSQRT_TABLE)))
     assert {divide_entry(b) for b in operands.divisors} == set(range(len(fp32.RECIP_TABLE)))
+
+
+def test_rsqrt_sweep_reaches_every_rsqrt_entry(monkeypatch):
+    operands = PivotOperands(monkeypatch)
+    case = CaseFiles("rsqrt_sweep")
+    job = case.job()
+    stored = job.run()
+
+    assert job.error_code == model.ERR_NONE
+    assert stored == case.expect_poses
+    assert case.num_poses * case.num_iters < 40
+    assert all(model.is_positive_normal(x) for x in operands.roots + operands.divisors)
+    assert {rsqrt_entry(x) for x in operands.roots} == set(range(len(fp32.RSQRT_TABLE)))
+
+    # a pivot with exponent field 4, and an update that divides an exact zero
+    assert any((x >> 23) & 0xFF == 4 for x in operands.roots)
+    assert any(a & 0x7FFFFFFF == 0 for a in operands.dividends)
 
 
 # ------------------------------------------------------------------- map walk --
@@ -326,7 +347,8 @@ def test_error_phase(name):
     assert failing_phase(CaseFiles(name)) == ERROR_PHASES[name]
 
 
-def test_fp_overflow_case_overflows(monkeypatch):
+@pytest.mark.parametrize("name", ["fp_overflow", "fp_overflow_rhs"])
+def test_fp_overflow_case_overflows(monkeypatch, name):
     overflows = []
 
     def recording_fma(a, b, c):
@@ -336,12 +358,12 @@ def test_fp_overflow_case_overflows(monkeypatch):
         return fp32.fma(a, b, c)
 
     monkeypatch.setattr(model, "fma", recording_fma)
-    case = CaseFiles("fp_overflow")
+    case = CaseFiles(name)
     job = case.job()
     job.run()
     assert overflows
     assert all(fp32.is_inf(fp32.fma(a, b, c)) for a, b, c in overflows)
-    assert (job.error_code, job.error_info) == ERROR_CASES["fp_overflow"]
+    assert (job.error_code, job.error_info) == ERROR_CASES[name]
 
 
 # ---------------------------------------------------------------- generator --

@@ -319,15 +319,30 @@ module oruro_pgo_tb;
     wait (!csr_call);
   endtask
 
+  // Last value written through the server, forgotten at a core reset. Writes that bypass the
+  // server are followed by no job programming in any run.
+  logic [31:0] written_value [0:CSR_LAST];
+  bit          written_known [0:CSR_LAST];
+
+  always @(negedge rst_n)
+    foreach (written_known[i])
+      written_known[i] = 0;
+
   initial begin
     logic [31:0] data;
     bit          error;
     csr_call = 0;
+    foreach (written_known[i])
+      written_known[i] = 0;
     forever begin
       wait (csr_call);
       ring.csr_access(HOST_NODE, csr_call_write, csr_call_address, csr_call_value, data, error);
       if (error)
         fail($sformatf("%s of CSR %h got an error response", access_name(csr_call_write), csr_call_address));
+      if (csr_call_write && csr_call_address <= CSR_LAST && rst_n) begin
+        written_value[csr_call_address] = csr_call_value;
+        written_known[csr_call_address] = 1;
+      end
       if (csr_call_compare && data !== csr_call_value)
         fail($sformatf("%s: CSR %h reads %h, expected %h", csr_call_what, csr_call_address, data, csr_call_value));
       csr_call_result = data;
@@ -381,7 +396,14 @@ module oruro_pgo_tb;
     irq_error_before = 0;
   end
 
+  int core_reset_edges = 0;
+
   always @(posedge clk) begin
+    // The core reset passes two synchroniser flops before the outputs clear.
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges >= 4 && (irq_done || irq_error))
+      fail($sformatf("interrupt high at clk edge %0d of a core reset: irq_done %b irq_error %b",
+                     core_reset_edges, irq_done, irq_error));
     if (rst_n) begin
       if (irq_done && !irq_done_before) begin
         dram.job_open = 0;
@@ -420,25 +442,33 @@ module oruro_pgo_tb;
   longint      start_cycle;
   longint      job_end_cycle;
 
+  // changed registers only
   task automatic program_job(input int poses, input int edges, input int iterations);
+    logic [31:0] value [CSR_NUM_POSES:CSR_EDGE_HI];
+    bit          changed [CSR_NUM_POSES:CSR_EDGE_HI];
     job_poses = poses;
     job_iters = iterations;
-    csr_write(CSR_NUM_POSES, 32'(poses));
-    csr_write(CSR_NUM_EDGES, 32'(edges));
-    csr_write(CSR_NUM_ITERS, 32'(iterations));
-    csr_write(CSR_MAP_LO,  map_base[31:0]);
-    csr_write(CSR_MAP_HI,  {24'd0, map_base[39:32]});
-    csr_write(CSR_POSE_LO, pose_base[31:0]);
-    csr_write(CSR_POSE_HI, {24'd0, pose_base[39:32]});
-    csr_write(CSR_EDGE_LO, edge_base[31:0]);
-    csr_write(CSR_EDGE_HI, {24'd0, edge_base[39:32]});
-    csr_expect(CSR_NUM_POSES, 32'(poses) & 32'h1FF, "NUM_POSES");
-    csr_expect(CSR_NUM_EDGES, 32'(edges), "NUM_EDGES");
-    csr_expect(CSR_NUM_ITERS, 32'(iterations), "NUM_ITERS");
-    csr_expect(CSR_MAP_LO, map_base[31:0], "MAP_BASE_LO");
-    csr_expect(CSR_MAP_HI, {24'd0, map_base[39:32]}, "MAP_BASE_HI");
-    csr_expect(CSR_POSE_LO, pose_base[31:0], "POSE_BASE_LO");
-    csr_expect(CSR_EDGE_LO, edge_base[31:0], "EDGE_BASE_LO");
+    value[CSR_NUM_POSES] = 32'(poses);
+    value[CSR_NUM_EDGES] = 32'(edges);
+    value[CSR_NUM_ITERS] = 32'(iterations);
+    value[CSR_MAP_LO]    = map_base[31:0];
+    value[CSR_MAP_HI]    = {24'd0, map_base[39:32]};
+    value[CSR_POSE_LO]   = pose_base[31:0];
+    value[CSR_POSE_HI]   = {24'd0, pose_base[39:32]};
+    value[CSR_EDGE_LO]   = edge_base[31:0];
+    value[CSR_EDGE_HI]   = {24'd0, edge_base[39:32]};
+    for (int address = CSR_NUM_POSES; address <= CSR_EDGE_HI; address++) begin
+      changed[address] = !written_known[address] || written_value[address] !== value[address];
+      if (changed[address])
+        csr_write(8'(address), value[address]);
+    end
+    if (changed[CSR_NUM_POSES])
+      csr_expect(CSR_NUM_POSES, 32'(poses) & 32'h1FF, "NUM_POSES");
+    for (int address = CSR_NUM_EDGES; address <= CSR_POSE_LO; address++)
+      if (changed[address])
+        csr_expect(8'(address), value[address], "job register");
+    if (changed[CSR_EDGE_LO])
+      csr_expect(CSR_EDGE_LO, value[CSR_EDGE_LO], "job register");
   endtask
 
   task automatic start_job();
@@ -521,14 +551,17 @@ module oruro_pgo_tb;
   int          job_call_code;
   logic [31:0] job_call_info;
   bit          job_call_writes;
+  bit          job_call_keep;
   string       job_call_what;
 
+  // keep leaves the interrupt set for a reset to clear
   task automatic run_loaded(input int iterations, input int code, input logic [31:0] info,
-                            input bit writes, input string what);
+                            input bit writes, input string what, input bit keep = 0);
     job_call_iterations = iterations;
     job_call_code       = code;
     job_call_info       = info;
     job_call_writes     = writes;
+    job_call_keep       = keep;
     job_call_what       = what;
     job_call            = 1;
     wait (!job_call);
@@ -561,7 +594,8 @@ module oruro_pgo_tb;
       if (job_call_code == ERR_NONE && job_call_iterations == case_iters && case_updates !== 32'hFFFF_FFFF)
         csr_expect(CSR_UPD_COUNT, case_updates, {job_call_what, ": UPD_COUNT"});
       compare_poses(job_call_code == ERR_NONE, job_call_what);
-      clear_interrupts(job_call_code);
+      if (!job_call_keep)
+        clear_interrupts(job_call_code);
       job_call = 0;
     end
   end

@@ -119,6 +119,9 @@
     note($sformatf("small case with its %0d entry words moved to words %0d to 1023", entries, 1024 - entries));
     run_loaded(case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "small case, map entries at the top");
     csr_expect(CSR_UPD_COUNT, case_updates, "UPD_COUNT with the moved map");
+
+    // rsqrt seeds and pivot corners
+    run_case("rsqrt_sweep");
   endtask
 
   // ================================================================== AXI errors
@@ -206,14 +209,21 @@
   endtask
 
   // ================================================================== arithmetic errors
+  // The first runs on the slow DRAM of the run's plusargs, the rest on the default one.
   task automatic run_errors_math();
-    string names [3];
-    names = '{"pivot_neg", "pivot_nan", "map_miss"};
+    string names [7];
+    names = '{"pivot_neg", "pivot_nan", "map_miss", "pivot_update", "map_miss_lin", "fp_overflow", "fp_overflow_rhs"};
     reset_both();
     check_identity();
     traffic_on();
-    foreach (names[i])
+    foreach (names[i]) begin
+      if (i == 1) begin
+        dram.ready_percent = 70;
+        dram.valid_percent = 80;
+        dram.latency_max   = 24;
+      end
       run_case(names[i]);
+    end
   endtask
 
   // ================================================================== abort
@@ -329,80 +339,115 @@
   endtask
 
   // ================================================================== core reset
-  task automatic run_core_reset();
-    logic [31:0] data;
+  localparam int PHASE_LINEARIZE = 3;
+  localparam int PHASE_FACTOR    = 4;
+
+  task automatic wait_phase(input int phase, input string what);
     logic [31:0] status;
+    status = 32'h0;
+    while (int'(status[7:4]) < phase) begin
+      csr_read(CSR_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("the job ended before the bench saw %s (STATUS %h)", what, status));
+    end
+    if (int'(status[7:4]) != phase)
+      fail($sformatf("the job passed %s before the bench saw it (STATUS %h)", what, status));
+  endtask
+
+  // core reset and its checks
+  task automatic cut_by_core_reset(input string what);
+    logic [31:0] data;
     bit          error;
     bit          first_error;
+    int          bursts;
+
+    // reset during a CSR request packet
+    ring.wait_quiet(2);
+    ring.foreign_enable = 0;
+    fork
+      begin
+        ring.csr_access(HOST_NODE, 0, CSR_STATUS, 32'd0, data, first_error);
+      end
+      begin
+        wait (ring.busy_sending && !ring.sending.foreign);
+        @(negedge ring_clk);
+        rst_n = 0;
+        traffic_on();
+      end
+    join
+    if (!first_error)
+      fail($sformatf("%s: the STATUS read cut by a core reset got data %h and no error", what, data));
+
+    // requests while the core is in reset
+    repeat (6) @(posedge ring_clk);
+    ring.csr_read(CSR_NUM_POSES, data, error);
+    if (!error)
+      fail($sformatf("%s: a read during core reset got data %h and no error", what, data));
+    repeat (20) @(posedge ring_clk);
+    if (irq_done || irq_error)
+      fail($sformatf("%s: an interrupt pin is high during core reset", what));
+
+    // an access in the first ring cycle after the reset
+    ring.wait_quiet(2);
+    ring.foreign_enable = 0;
+    #(draw_below(random_state, 9000) / 1000.0);
+    rst_n = 1;
+    ring.csr_read(CSR_NUM_POSES, data, error);
+    if (!error && data !== 32'h0)
+      fail($sformatf("%s: NUM_POSES read right after core reset gave %h without error; the reset value is 0", what, data));
+    if (error)
+      note("access in the first ring cycle after core reset: error response");
+    else
+      note("access in the first ring cycle after core reset: reset value");
+    traffic_on();
+    wait_core_ready();
+
+    // state after the reset
+    if (rready !== 1'b1 || bready !== 1'b1)
+      fail($sformatf("%s: rready %b bready %b after the core became ready", what, rready, bready));
+    check_reset_values(what);
+    bursts = dram.read_bursts + dram.write_bursts;
+    repeat (600) @(posedge clk);
+    if (dram.read_bursts + dram.write_bursts != bursts || !dram.idle())
+      fail($sformatf("%s: AXI traffic after the core reset ended the job", what));
+    if (irq_done || irq_error)
+      fail($sformatf("%s: an interrupt pin rose after core reset", what));
+    csr_expect(CSR_STATUS, 32'h0, {what, ": STATUS"});
+    csr_expect(CSR_IRQ, 32'h0, {what, ": IRQ"});
+  endtask
+
+  // Every job before a reset leaves its interrupt set, so the reset has it to clear.
+  task automatic run_core_reset();
+    string what [3];
+    what = '{"core reset while the map loads", "core reset in LINEARIZE", "core reset in FACTOR"};
     reset_both();
     check_identity();
     traffic_on();
     load_case(case_or("small"));
+    run_loaded(0, ERR_NONE, 32'hFFFF_FFFF, 1, "job before core reset", 1);
 
-    // first while the map loads, then in FACTOR
-    for (int moment = 0; moment < 2; moment++) begin
+    for (int moment = 0; moment < 3; moment++) begin
+      note(what[moment]);
       place_case(case_poses, 1, 0);
       program_job(case_poses, case_edges, case_iters);
       start_job();
-      if (moment == 0) begin
-        note("core reset while the map loads");
+      if (moment == 0)
         wait (dram.read_bursts >= 6);
-      end else begin
-        note("core reset in FACTOR");
-        status = 32'h0;
-        while (status[7:4] < 4'd4) begin
-          csr_read(CSR_STATUS, status);
-          if (irq_done || irq_error)
-            fail("the job ended before the bench saw phase FACTOR");
-        end
-      end
-
-      // reset during a CSR request packet
-      ring.wait_quiet(2);
-      ring.foreign_enable = 0;
-      fork
-        begin
-          ring.csr_access(HOST_NODE, 0, CSR_STATUS, 32'd0, data, first_error);
-        end
-        begin
-          wait (ring.busy_sending && !ring.sending.foreign);
-          @(negedge ring_clk);
-          rst_n = 0;
-          traffic_on();
-        end
-      join
-      if (!first_error)
-        fail($sformatf("the STATUS read cut by a core reset got data %h and no error", data));
-
-      // requests while the core is in reset
-      repeat (6) @(posedge ring_clk);
-      ring.csr_read(CSR_NUM_POSES, data, error);
-      if (!error)
-        fail($sformatf("a read during core reset got data %h and no error", data));
-      repeat (20) @(posedge ring_clk);
-      if (irq_done || irq_error)
-        fail("an interrupt pin is high during core reset");
-
-      // an access in the first ring cycle after the reset
-      ring.wait_quiet(2);
-      ring.foreign_enable = 0;
-      #(draw_below(random_state, 9000) / 1000.0);
-      rst_n = 1;
-      ring.csr_read(CSR_NUM_POSES, data, error);
-      if (!error && data !== 32'h0)
-        fail($sformatf("NUM_POSES read right after core reset gave %h without error; the reset value is 0", data));
-      if (error)
-        note("access in the first ring cycle after core reset: error response");
+      else if (moment == 1)
+        wait_phase(PHASE_LINEARIZE, "LINEARIZE");
       else
-        note("access in the first ring cycle after core reset: reset value");
-      traffic_on();
-      wait_core_ready();
-      check_reset_values("after core reset");
+        wait_phase(PHASE_FACTOR, "FACTOR");
+      cut_by_core_reset(what[moment]);
 
-      // a clean job after the reset
-      // The first one only loads and stores, to keep the run short.
-      run_loaded((moment == 0) ? 0 : case_iters, ERR_NONE, 32'hFFFF_FFFF, 1, "job after core reset");
+      // The job after the last reset runs the whole case, the others load and store only.
+      run_loaded((moment == 2) ? case_iters : 0, ERR_NONE, 32'hFFFF_FFFF, 1, "job after core reset", 1);
     end
+
+    // error state before a reset
+    clear_interrupts(ERR_NONE);
+    load_case("map_bank");
+    run_loaded(case_iters, case_code, case_info, 0, "error job before core reset", 1);
+    cut_by_core_reset("core reset after an error");
   endtask
 
   // ================================================================== short core reset
@@ -457,6 +502,15 @@
   // ================================================================== ring reset
   int first_accept_edge = 3;
 
+  function automatic packet_t long_foreign_packet();
+    packet_t packet;
+    packet        = ring.foreign_packet();
+    packet.length = 6;
+    for (int i = 1; i < 6; i++)
+      packet.flits[16*i +: 16] = 16'(draw(random_state));
+    return packet;
+  endfunction
+
   task automatic run_ring_reset();
     logic [31:0] data;
     bit          error;
@@ -499,13 +553,21 @@
       fail("the node answered flits that arrived after ring reset before ring_in_valid had been low");
     ring.wait_quiet(2);
 
-    // an access in the first accepted cycle after the reset
-    note("ring reset with an access in its first accepted cycle");
+    // An access in the first accepted cycle after a reset that cut foreign packets in the node.
+    // The reset empties the pipeline, so nothing sent before it may come out after it.
+    note("ring reset with foreign packets in the node, then an access in its first accepted cycle");
     ring.foreign_enable = 0;
+    for (int i = 0; i < 3; i++)
+      ring.queue_packet(long_foreign_packet());
+    wait (ring.busy_sending && ring.sending.foreign && ring.send_flit >= 4);
     @(negedge ring_clk);
     ring.output_ignored = 1;
     ring_rst_n = 0;
+    ring.send_queue.delete();
     repeat (5) @(posedge ring_clk);
+    wait (!ring.busy_sending && ring.gap_left == 0);
+    repeat (2) @(posedge ring_clk);
+    ring.foreign_expected.delete();
     #(draw_below(random_state, 9000) / 1000.0);
     ring_rst_n = 1;
     ring.output_ignored = 0;
@@ -653,7 +715,7 @@
     // The second may be refused, and the register must then hold the first value.
     refused = 0;
     ring.gap_extra = 0;
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 20; trial++) begin
       csr_write(CSR_NUM_EDGES, 32'h0000_0100);
       fork
         ring.csr_access(HOST_NODE, 1, CSR_NUM_EDGES, 32'h0000_0AAA, first, first_error);
@@ -673,7 +735,7 @@
       refused += second_error;
     end
     ring.gap_extra = 2;
-    note($sformatf("%0d of 12 requests sent 1 to 6 idle cycles behind another were refused", refused));
+    note($sformatf("%0d of 20 requests queued 0 to 9 ring cycles behind another were refused", refused));
     if (refused == 0)
       fail("no request that followed another by one idle cycle was refused");
 
