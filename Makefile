@@ -19,11 +19,12 @@ CTS_DIR       := $(FLOW_DIR)/cts
 ROUTE_DIR     := $(FLOW_DIR)/route
 GDS_DIR       := $(FLOW_DIR)/gds
 PICTURE       := doc/layout_placed.png
+PICTURE_ROUTED := doc/layout_routed.png
 SIGNOFF_TOML  := signoff/oruro_pgo.toml
 
-.PHONY: all flow synth floorplan grid scan place cts route gds picture check-floorplan early ci FORCE
+.PHONY: all flow synth floorplan grid scan place cts route gds picture picture-routed check-floorplan early ci FORCE
 
-all: flow gds picture
+all: flow gds picture picture-routed
 
 flow: route
 
@@ -107,6 +108,16 @@ $(PICTURE): $(PLACE_DIR)/place.def flow/picture.tcl
 	@mkdir -p $(@D)
 	convert $(PLACE_DIR)/layout_full.png -resize 1100x -strip $@
 
+# The routed picture shows the M6 and M7 wires of the bank buses and the clock trunk.
+picture-routed: $(PICTURE_ROUTED)
+
+$(PICTURE_ROUTED): $(ROUTE_DIR)/route.def flow/picture.tcl
+	@echo "flow: routed picture"
+	@PICTURE_DEF=$< PICTURE_PNG=$(ROUTE_DIR)/layout_full.png PICTURE_LAYERS="M6 M7" $(VIEW_RUN) flow/picture.tcl \
+	    > $(ROUTE_DIR)/picture.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/picture.log; exit 1; }
+	@mkdir -p $(@D)
+	convert $(ROUTE_DIR)/layout_full.png -resize 1100x -strip $@
+
 # ---- checks ---------------------------------------------------------------
 
 check-floorplan: $(PLACE_DIR)/place.odb
@@ -115,6 +126,29 @@ check-floorplan: $(PLACE_DIR)/place.odb
 
 early: $(PLACE_DIR)/place.odb
 	signoff run $(SIGNOFF_TOML) --early $(PLACE_DIR)/place.def
+
+# ---- routed design check --------------------------------------------------
+
+ROUTE_CHECK_DIR     ?= $(FLOW_DIR)/route_check
+ROUTE_CHECK_DB      ?= $(ROUTE_DIR)/route.odb
+ROUTE_CHECK_SPEF    ?= $(ROUTE_DIR)/route.spef
+ROUTE_CHECK_DRC     ?= $(ROUTE_DIR)/drc.rpt
+ROUTE_CHECK_SDC     ?= $(FUNC_SDC)
+ROUTE_CHECK_PENDING ?= signoff/pending
+
+.PHONY: check-route
+
+# The run passes only with its report complete and every item passed.
+check-route: $(ROUTE_DIR)/route.odb
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	@rm -f $(ROUTE_CHECK_DIR)/check_route.rpt
+	@ROUTE_CHECK_DESIGN=$(ROUTE_CHECK_DB) ROUTE_CHECK_SPEF=$(ROUTE_CHECK_SPEF) ROUTE_CHECK_DRC=$(ROUTE_CHECK_DRC) \
+	    ROUTE_CHECK_SDC=$(ROUTE_CHECK_SDC) ROUTE_CHECK_PENDING=$(ROUTE_CHECK_PENDING) ROUTE_CHECK_DIR=$(ROUTE_CHECK_DIR) \
+	    $(PNR_RUN) scripts/check_route.tcl > $(ROUTE_CHECK_DIR)/check_route.log 2>&1; status=$$?; \
+	    if [ -f $(ROUTE_CHECK_DIR)/check_route.rpt ]; then cat $(ROUTE_CHECK_DIR)/check_route.rpt; fi; \
+	    if [ $$status -ne 0 ] || ! grep -qx "route check: 8 passed, 0 failed" $(ROUTE_CHECK_DIR)/check_route.rpt 2>/dev/null; then \
+	        grep -q "^route check:" $(ROUTE_CHECK_DIR)/check_route.rpt 2>/dev/null || tail -n 20 $(ROUTE_CHECK_DIR)/check_route.log; \
+	        echo "check-route: FAILED (exit $$status)"; exit 1; fi
 
 # ---- plan checks ----------------------------------------------------------
 
@@ -177,7 +211,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: test-model test-units bench mutants cases
+.PHONY: test-model test-units bench mutants coverage cases
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/
@@ -215,20 +249,77 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_TOML) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	signoff run $(SIGNOFF_TOML) --only coverage --out $(SIGNOFF_OUT)/coverage
+
 cases:
 	python3 model/gen_cases.py
 
+# ---- sign-off ---------------------------------------------------------------
+
+# The whole sign-off of the routed block, then the project's own checks of what
+# it does not measure: scan shift through every chain of the routed netlist,
+# the reset test, clock skew and insertion from the corner pin, the bus plan,
+# the floorplan targets and the bank latencies of the store testbench.
+SIGNOFF_OWN   := scan-shift-routed xprop clock-report bus-plan check-floorplan check-route store-latency
+
+.PHONY: signoff signoff-own scan-shift-routed store-latency
+
+scan-shift-routed: $(ROUTE_DIR)/route.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/route.v
+
+store-latency:
+	bash tests/unit/store/run.sh
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_TOML) -j 4 || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: own checks $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # ---- continuous integration -----------------------------------------------
 
-CI_STEPS      := test-model test-units bench mutants flow check-floorplan early
+CI_DIR        := build/ci
 
-# Every step runs, so that one report shows all failures; the last line counts them.
-ci:
+# The simulation steps and the layout steps run side by side, each group in
+# order, and every step runs so that one report shows all failures.
+CI_SIM_STEPS    := test-model test-units bench coverage mutants
+CI_LAYOUT_STEPS := flow check-route check-floorplan equiv scan-shift-routed xprop early
+
+.PHONY: ci ci-sim ci-layout
+
+ci-sim ci-layout:
+	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(if $(filter ci-sim,$@),$(CI_SIM_STEPS),$(CI_LAYOUT_STEPS)); do \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_DIR)/$@.count
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.count
+	@$(MAKE) --no-print-directory ci-sim > $(CI_DIR)/sim.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-layout > $(CI_DIR)/layout.log 2>&1 & \
+	wait; \
+	cat $(CI_DIR)/sim.log $(CI_DIR)/layout.log; \
+	passed=0; failed=0; \
+	for group in ci-sim ci-layout; do \
+	    if [ -f $(CI_DIR)/$$group.count ]; then read p f < $(CI_DIR)/$$group.count; \
+	    else p=0; f=1; echo "ci: $$group left no count"; fi; \
+	    passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
