@@ -49,6 +49,17 @@ scheme = "qualified"
 from   = ["u_ring_node.write_q", "u_ring_node.addr_q", "u_ring_node.wdata_q", "u_csr.rdata_q", "u_csr.err_q"]
 reason = "handshake data held stable while its request or acknowledge level is high"
 
+# ---------------------------------------------------------------- fixed AXI fields
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arid", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize", "m_axi_arburst", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awid", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst"]
+reason = "every transfer is an INCR burst of at most 16 beats of 16 bytes at a 16-byte aligned address, with ID 0 for reads and 1 for writes, so these AXI fields are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid", "m_axi_rid"]
+reason = "each direction uses one ID and takes its responses in order, so the response IDs are not read"
+
 # ---------------------------------------------------------------- implementation
 [files]
 synth = "build/flow/synth/synth.v"
