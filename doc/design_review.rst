@@ -1,0 +1,123 @@
+..
+   ===========================================================================
+   design_review.rst : Review of the Oruro-PGO architecture plan
+   ===========================================================================
+
+########################################
+Oruro-PGO design review
+########################################
+
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through the
+plan step by step in three parts, which are ordinary operation (O), limits,
+errors and mode changes (L), and budgets (B). It recomputed the area, timing
+and clock budgets and reported only faults that it could show with a failing
+case. Every fault that the review found was fixed in the plan, and no target
+was relaxed. Case L7 comes from a later, second reading of the corrected
+plan, and case L8 from a testbench run of the fix for L7.
+
+The findings are listed below with the testbench run or flow step that covers
+each one, and "open" marks a case that nothing covers yet. The runs are
+selected by name (``+test=NAME``) in the top-level testbench.
+
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| Id    | Failing case                                 | Severity | Fix                                      | Covered by                       |
++=======+==============================================+==========+==========================================+==================================+
+| O1/L4 | With words 0 to 255 kept for diagonal        | serious  | Entry words start at word P, so the map  | mapfill (full map loaded and     |
+|       | blocks, the map held only P + 768 entries. A |          | holds 1,024 - P entries against the      | checked). The full factorization |
+|       | graph of 100 poses with 827 off-diagonal     |          | 1,020 - P off-diagonal blocks that the   | of that case passed as a         |
+|       | blocks (927 blocks, which the store holds)   |          | store can hold.                          | separate run at N = 6            |
+|       | needed words beyond 1,023.                   |          |                                          | (+test=workload +case=mapfill),  |
+|       |                                              |          |                                          | outside the sign-off set.        |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L4b   | A bank field of 12 to 15, a pose index of P  | minor    | Each of them stops the job with CONFIG.  | errors_config                    |
+|       | or more and a relative edge with i = j were  |          |                                          |                                  |
+|       | not checked, so the write went to no bank or |          |                                          |                                  |
+|       | to a stale slot.                             |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| O2    | Column 1 could start before column 0 had     | serious  | A column raises the entries of its       | workload, errors_math (bit-exact |
+|       | issued its updates, because its scoreboard   |          | target columns when it starts, and each  | against the model on graphs with |
+|       | entry still read zero. H_11 was then         |          | landing update lowers them. Columns      | fill and shared target blocks),  |
+|       | factored without L_10 L_10^T and no error    |          | start in order and updates issue in      | and the RTL assertion that a     |
+|       | was raised. Overlapping columns also summed  |          | column order.                            | column starts only at count zero |
+|       | into a shared block in an order that         |          |                                          |                                  |
+|       | depended on timing.                          |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| O3/L3 | With one A row per lane, an update took 72   | serious  | Output rows are dealt to the lanes from  | workload at the built N = 2.     |
+|       | cycles at N = 4 against 54, and 72 cycles at |          | a continuous stream of updates, with     | Simulation of a 268-update case  |
+|       | N = 5 against 43.2.                          |          | buffered B and C registers. The mean     | at N = 2 to 6 (108.0, 72.0,      |
+|       |                                              |          | interval is 216/N where N divides 6,     | 54.81, 44.33, 36.0).             |
+|       |                                              |          | which includes the built N = 2. At N = 4 |                                  |
+|       |                                              |          | and 5 the partly filled last round of    |                                  |
+|       |                                              |          | each column adds 1.5% and 2.6%.          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| O4    | Poses, the right-hand side, the AXI read     | serious  | The centre operand select takes all four | workload (every operand source). |
+|       | FIFO and the C accumulators had no path to   |          | sources, the write-back reaches pose and | Full store capacity only in the  |
+|       | the operand registers, and J^T Omega had     |          | RHS memory, and word 255 of every bank   | separate mapfill factorization   |
+|       | nowhere to go when all 1,020 slots were in   |          | holds four scratch blocks.               | run at N = 6.                    |
+|       | use.                                         |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| O5    | A throughput figure taken from the elapsed   | minor    | Hardware counters of updates and update- | workload (FIGURE lines, counters |
+|       | cycles of two jobs counted pivots and        |          | issue cycles, read through the ring and  | checked against port cycles)     |
+|       | solves, about 90 cycles an update on a chain |          | checked against the cycles seen at the   |                                  |
+|       | graph.                                       |          | ports.                                   |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L1    | A START write pending across a core reset    | serious  | Four-phase level handshake, a            | core_reset, short_core_reset     |
+|       | was lost or done twice, and a toggle         |          | synchronised core-ready level, an error  |                                  |
+|       | handshake broke when only one side was       |          | response while the core is not ready,    |                                  |
+|       | reset.                                       |          | and each side waits for the other side's |                                  |
+|       |                                              |          | level to be low after its reset.         |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L2    | An SLVERR in mid-burst or an abort left R or | serious  | Drain rules on error and abort, START    | errors_axi, abort, and the 4 KB  |
+|       | W beats owed, so the next job took stale     |          | ignored until the drain ends, and bursts | check of the DRAM model in every |
+|       | data or the router hung. A 13-beat edge      |          | split at 4 KB boundaries.                | run                              |
+|       | record could cross a 4 KB boundary.          |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L5    | After a ring reset the node framed packets   | serious  | Packets are separated by an idle cycle,  | ring_reset, ring                 |
+|       | by counting flits, so a flit in the first    |          | the node decodes nothing until           |                                  |
+|       | cycle after reset was lost and the next flit |          | ring_in_valid has been low, and the      |                                  |
+|       | was decoded as a header.                     |          | first accepted cycle is specified.       |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L6    | A chain stitched by location could end on    | minor    | No chain ends on the first stage of a    | Chain check of the floorplan     |
+|       | the first stage of a synchroniser, which     |          | synchroniser.                            | check script, seen to fail on a  |
+|       | fails the crossing check.                    |          |                                          | chain that ends on a             |
+|       |                                              |          |                                          | synchroniser. Sign-off crossing  |
+|       |                                              |          |                                          | check on the stitched placement  |
+|       |                                              |          |                                          | passes.                          |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L7    | A core reset of about six core cycles while  | serious  | After a core reset, core-ready stays low | short_core_reset                 |
+|       | the ring node waits for an acknowledge can   |          | until the core has seen the request low  |                                  |
+|       | fall between two ring_clk edges. The ring    |          | through a synchroniser refilled since    |                                  |
+|       | side never sees core-ready low and keeps its |          | the reset.                               |                                  |
+|       | request high, while the core after reset     |          |                                          |                                  |
+|       | waits for the request to go low, so the CSRs |          |                                          |                                  |
+|       | stay unreachable until a ring reset.         |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L8    | After a core reset of six core cycles the    | serious  | After a core reset, core-ready stays low | short_core_reset (32 trials of   |
+|       | core is ready again within a few core        |          | for 48 core cycles (four ring_clk        | 6-cycle resets, every one        |
+|       | cycles. The ring side can still raise a new  |          | periods), so the ring side samples it    | refused with no effect)          |
+|       | request on its stale core-ready, the core    |          | low at least three times, and then until |                                  |
+|       | serves it, and the short core-ready low      |          | the request is seen low. A request       |                                  |
+|       | pulse then reaches the ring side, which      |          | raised on a stale sample is refused      |                                  |
+|       | answers with an error although the write     |          | before the core is ready.                |                                  |
+|       | took effect. A host that retries applies the |          |                                          |                                  |
+|       | write twice.                                 |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
+|       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
+|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present (insertion 464.9 ps and  |
+|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 73.0 ps at SS, trunk and    |
+|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | branches within budget, leaf     |
+|       | the root buffer.                             |          | budget.                                  | part over).                      |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B2    | The 680 ps stage budget assumed 86 ps of     | serious  | The budget is about 590 ps of nominal    | Routed and extracted design at   |
+|       | flop overhead, but a scan flop costs about   |          | logic, and the FMA lane may use five     | SS with scan flops and clock     |
+|       | 131 ps clock to output and 36 ps setup, so a |          | stages.                                  | tree: no negative setup slack.   |
+|       | full stage missed by about 93 ps.            |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B3    | The centre band has 1,328 M6 tracks, and     | minor    | The buses run on M6 over the macro rows. | First routed run (no global-     |
+|       | AND-OR trees at the inner end of each        |          | The read stations hold zero when idle,   | route overflow). Bus plan check  |
+|       | quadrant put 1,960 wires through one cut.    |          | so the select is an OR chain that meets  | on the routed design: every      |
+|       |                                              |          | at the row centre, and every cut carries | segment has positive slack, 23   |
+|       |                                              |          | one 384-bit bus.                         | of 91 fail on station placement. |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -1,0 +1,454 @@
+..
+   ===========================================================================
+   interface.rst : Oruro-PGO ports, registers and DRAM layouts
+   ===========================================================================
+
+##########################################
+Oruro-PGO pose-graph optimizer, interface
+##########################################
+
+The host controls the block through 32-bit registers on the 16-bit register
+ring. The block reads its graph from DRAM and writes the poses back through an
+AXI4 manager on the core clock, and it signals the end of a job on two level
+interrupts. This document gives what is seen at the ports and registers. The
+function behind them is given in the block specification.
+
+========
+1. Ports
+========
+
+All port names are fixed, and the exact pin positions are given with the
+floorplan in the block specification. The budget is the external input or
+output delay in ``func`` mode, referred to the clock in the clock column.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 5 fF,
+except the two clock inputs, which are driven by ``BUFx4_ASAP7_75t_R``. The
+ports are listed below.
+
+======================  =====  =====  ==========  ==========  ===================
+Port                    Dir    Width  Clock       Budget      Side
+======================  =====  =====  ==========  ==========  ===================
+``clk``                 in     1                              south, at the
+                                                              southwest corner
+``ring_clk``            in     1                              west
+``rst_n``               in     1      async       833 ps max  south
+``ring_rst_n``          in     1      async       833 ps max  west
+``m_axi_arid``          out    4      clk         330 ps      south, centre
+``m_axi_araddr``        out    40     clk         330 ps      south, centre
+``m_axi_arlen``         out    8      clk         330 ps      south, centre
+``m_axi_arsize``        out    3      clk         330 ps      south, centre
+``m_axi_arburst``       out    2      clk         330 ps      south, centre
+``m_axi_arvalid``       out    1      clk         330 ps      south, centre
+``m_axi_arready``       in     1      clk         330 ps      south, centre
+``m_axi_rid``           in     4      clk         330 ps      south, centre
+``m_axi_rdata``         in     128    clk         330 ps      south, centre
+``m_axi_rresp``         in     2      clk         330 ps      south, centre
+``m_axi_rlast``         in     1      clk         330 ps      south, centre
+``m_axi_rvalid``        in     1      clk         330 ps      south, centre
+``m_axi_rready``        out    1      clk         330 ps      south, centre
+``m_axi_awid``          out    4      clk         330 ps      south, centre
+``m_axi_awaddr``        out    40     clk         330 ps      south, centre
+``m_axi_awlen``         out    8      clk         330 ps      south, centre
+``m_axi_awsize``        out    3      clk         330 ps      south, centre
+``m_axi_awburst``       out    2      clk         330 ps      south, centre
+``m_axi_awvalid``       out    1      clk         330 ps      south, centre
+``m_axi_awready``       in     1      clk         330 ps      south, centre
+``m_axi_wdata``         out    128    clk         330 ps      south, centre
+``m_axi_wstrb``         out    16     clk         330 ps      south, centre
+``m_axi_wlast``         out    1      clk         330 ps      south, centre
+``m_axi_wvalid``        out    1      clk         330 ps      south, centre
+``m_axi_wready``        in     1      clk         330 ps      south, centre
+``m_axi_bid``           in     4      clk         330 ps      south, centre
+``m_axi_bresp``         in     2      clk         330 ps      south, centre
+``m_axi_bvalid``        in     1      clk         330 ps      south, centre
+``m_axi_bready``        out    1      clk         330 ps      south, centre
+``irq_done``            out    1      clk         420 ps      south, centre
+``irq_error``           out    1      clk         420 ps      south, centre
+``ring_in_data``        in     16     ring_clk    5.0 ns      west, mid-height
+``ring_in_valid``       in     1      ring_clk    5.0 ns      west, mid-height
+``ring_out_data``       out    16     ring_clk    5.0 ns      east, mid-height
+``ring_out_valid``      out    1      ring_clk    5.0 ns      east, mid-height
+``scan_en``             in     1                  static      south
+``scan_in``             in     16     clk         330 ps      south
+``scan_out``            out    16     clk         330 ps      south
+======================  =====  =====  ==========  ==========  ===================
+
+The two resets are bounded by a maximum delay of one core period into their
+synchronisers and have no hold check. ``scan_en`` must be 0 in ``func`` mode.
+Chain 15 holds the ``ring_clk`` flops, so ``scan_in[15]`` and ``scan_out[15]``
+are referred to ``ring_clk`` in both modes, with the same 330 ps in ``func``,
+while the other scan ports are referred to ``clk``. In ``shift`` mode both
+clocks run at 10 ns, ``scan_en`` is 1, and every synchronous port has a budget
+of 3.0 ns. ``scan_out`` is 0 in the RTL and is connected to
+the chains when scan is inserted.
+
+``irq_done``, ``irq_error``, ``ring_out_data``, ``ring_out_valid`` and the AXI
+VALID, READY, address and data outputs come straight from flops. The AXI4
+signals that the table does not list (lock, cache, prot, qos, region and
+user) are not present, and the NoC side uses their default values.
+
+===============
+2. AXI4 manager
+===============
+
+2.1 Transfers
+-------------
+
+Every burst is INCR with a beat size of 16 bytes (``arsize`` and ``awsize``
+of 3'b100). A transfer is cut into bursts of at most 16 beats. Each burst
+takes the least of 16 beats, the beats left to the next 4 KB boundary and the
+beats left in the transfer, so no burst crosses a 4 KB boundary. All reads use
+ID 0 and all writes use ID 1, and ``rid`` and ``bid`` are ignored. The block
+makes the transfers below.
+
+==========  ========  =======================  =====================================
+Phase       Channel   Address                  Beats
+==========  ========  =======================  =====================================
+LOAD        read      MAP_BASE                 256 (the 4 KB map)
+LOAD        read      POSE_BASE                3P
+LINEARIZE   read      EDGE_BASE + 256e         13 for every edge e, every iteration
+STORE       write     POSE_BASE                3P
+==========  ========  =======================  =====================================
+
+The map takes 16 bursts when MAP_BASE is a multiple of 256 bytes and 17
+otherwise. An edge record is one burst of 13 beats unless it crosses a 4 KB
+boundary, which happens when (EDGE_BASE + 256e) mod 4096 is above 3,888, and
+then it is split in two.
+
+2.2 Reads
+---------
+
+At most two read bursts are outstanding, and at most one AR is raised every
+two cycles. A burst is outstanding from the cycle its ARVALID rises until its
+RLAST beat has been taken. An AR is issued only when the 16-beat read FIFO has
+room for every beat of every outstanding burst and of the new one. ``rready`` is therefore high at all times, except during core reset and
+the first cycle after it. RLAST closes a burst. An RRESP of OKAY (0) or EXOKAY
+(1) is accepted.
+
+2.3 Writes
+----------
+
+One write burst is in flight at a time. WVALID can rise in the cycle after
+AWVALID rises, without waiting for the AW handshake. The next AW waits for the
+B response of the previous burst. WSTRB is all ones, and a BRESP of OKAY or
+EXOKAY is accepted.
+
+2.4 Errors and drain
+--------------------
+
+An RRESP or BRESP of SLVERR (2) or DECERR (3) ends the job with the error
+AXI_SLVERR or AXI_DECERR. The first such response wins, and an R response wins
+over a B response in the same cycle. On an error or
+abort the manager drains. It issues no new AR or AW and holds every raised
+VALID until its handshake. It sends every owed W beat, and every beat that
+enters the W output register after the drain starts has WSTRB zero (and zero
+data where the job had not supplied it). It accepts every owed R beat, which
+is discarded, and every B response. The job reports its error only when
+nothing is outstanding.
+
+The drain takes effect at the second ``clk`` edge after the handshake of the
+failing R or B beat. An AR or AW can still be raised at the first edge, and
+none is raised from the second edge on. Every W beat loaded into the output
+register from the second edge on has WSTRB zero. For an ABORT the drain takes
+effect two ``clk`` edges after the CSR file raises its acknowledge, which is
+before the write response of the ABORT leaves the ring node.
+
+==============
+3. DRAM layout
+==============
+
+All data is little endian in 128-bit beats, and all base addresses are 16-byte
+aligned. Word m of beat n (bits [32m+31:32m]) is word 4n+m of the structure.
+
+The block map is 1,024 words (4 KB) at MAP_BASE, in the word format of the
+block specification (diagonal and entry words).
+
+Pose p lies at POSE_BASE + 48p as 12 words in three beats, which is the pose
+memory word. Words 0 to 8 are R in row-major order and words 9 to 11 are t,
+all FP32. The block writes the poses back to the same place in the same
+format.
+
+Edge e lies at EDGE_BASE + 256e. The block reads its first 13 beats (52
+words), laid out as follows. Words 52 to 63 are not read.
+
+=========  ============  ==================================================
+Word       Bits          Content
+=========  ============  ==================================================
+0          [15:0]        pose i
+0          [31:16]       pose j (ignored for a prior edge)
+1          [7:0]         type: 0 relative, 1 prior (others are CONFIG)
+1          [31:8]        ignored
+2 to 3                   ignored
+4 to 12                  Rm, row-major
+13 to 15                 tm
+16 to 51                 Omega, 6x6 row-major, full symmetric
+=========  ============  ==================================================
+
+================
+4. Register ring
+================
+
+4.1 Flits and packets
+---------------------
+
+The ring carries 16-bit flits on ``ring_clk``. A packet is a run of
+consecutive cycles with ``ring_in_valid`` high, and packets are separated by
+at least one idle cycle. The first flit of a packet is a header with the
+fields below.
+
+=========  ===========  =====================================================
+Bits       Field        Meaning
+=========  ===========  =====================================================
+[15:14]    kind         0 read request, 1 write request, 2 read response,
+                        3 write response
+[13:8]     destination  node id
+[7:2]      source       node id
+[1]        error        set in a response that failed, ignored in a request
+[0]        reserved     0
+=========  ===========  =====================================================
+
+The packets have the lengths and flit order shown next. The address flit
+holds the CSR word address in bits [7:0] and 0 in bits [15:8].
+
+===============  ======  ==================================================
+Packet           Flits   Order
+===============  ======  ==================================================
+read request     2       header, address
+write request    4       header, address, data[15:0], data[31:16]
+read response    3       header, data[15:0], data[31:16]
+write response   1       header
+===============  ======  ==================================================
+
+4.2 Node behaviour
+------------------
+
+The node id is ``RING_NODE_ID`` (9). Every input flit is registered first. A
+packet whose destination is not 9 is forwarded unchanged, with its framing,
+through an 8-flit buffer. A foreign flit on ``ring_in`` in cycle n is on
+``ring_out`` in cycle n+3 while no response is queued or being sent, and the
+node keeps at least one idle cycle between any two packets it sends.
+
+A request to node 9 is decoded on the idle cycle after its last flit and is
+answered with a response to its source, carrying 9 as its source. The table
+below gives the outcome of every packet addressed to node 9.
+
+=============================================  =================================
+Packet to node 9                               Outcome
+=============================================  =================================
+read request of 2 flits, write request of 4    served, normal response
+flits, address bits [15:8] zero
+request with address bits [15:8] nonzero       error response, no access
+read of an unmapped address, write to an       error response, no effect
+unmapped or read-only register
+request while the core is not ready            error response, no effect
+request of the wrong length                    dropped, no response
+request with header bit [0] set                dropped, no response
+response packet                                consumed and ignored
+=============================================  =================================
+
+A read response carries the register value, and an error response carries
+data 0. A request is in service from the idle cycle that ends it until its
+response starts to go out. The node starts a response only when the output
+was idle in the previous cycle, no other response is being sent, and the
+flits in the buffer plus the flits of the response are at most 6. Foreign flits that
+arrive meanwhile wait in the buffer and follow the response after one idle
+cycle, so their latency grows by the length of the response plus one. The
+extra delay shrinks by one for every idle input cycle beyond the first
+between packets, and the buffer cannot overflow.
+
+4.3 Framing after reset
+-----------------------
+
+``ring_out_valid`` is low and no flit is accepted while the ring logic is in
+reset. After reset, and after a malformed packet, the node decodes nothing
+until it has seen ``ring_in_valid`` low, so it never takes the middle of a
+packet for a header.
+
+Edges are counted from the first ``ring_clk`` rising edge after
+``ring_rst_n`` rises (edge 1). The reset synchroniser releases the node at
+edge 2, and the first flit that the node accepts is the one sampled at edge 3.
+It is taken as a header when ``ring_in_valid`` was low at edge 2. Flits
+sampled at edges 1 and 2 are ignored.
+
+=====================
+5. Control and status
+=====================
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide at word addresses 0x00 to 0x11. Unlisted bits
+read 0 and ignore writes. HWCFG is shown for the built ``LANES`` = 2.
+
+=======  ==============  ======  =============  ===========================================
+Addr     Name            Access  Reset          Fields
+=======  ==============  ======  =============  ===========================================
+0x00     ID              RO      0x5047_4F01
+0x01     HWCFG           RO      0x0000_0C02    [3:0] lanes, [15:8] banks (12)
+0x02     CTRL            WO      0x0000_0000    [0] START, [1] ABORT (write 1, reads 0)
+0x03     STATUS          RO      0x0000_0000    [0] busy, [1] done, [2] error, [7:4] phase,
+                                                [15:8] error code, [23:16] iteration
+0x04     IRQ             W1C     0x0000_0000    [0] done, [1] error
+0x05     NUM_POSES       RW      0x0000_0000    [8:0]
+0x06     NUM_EDGES       RW      0x0000_0000    [15:0]
+0x07     NUM_ITERS       RW      0x0000_0000    [7:0]
+0x08     MAP_BASE_LO     RW      0x0000_0000    [31:4] address bits 31:4
+0x09     MAP_BASE_HI     RW      0x0000_0000    [7:0] address bits 39:32
+0x0A     POSE_BASE_LO    RW      0x0000_0000    [31:4] address bits 31:4
+0x0B     POSE_BASE_HI    RW      0x0000_0000    [7:0] address bits 39:32
+0x0C     EDGE_BASE_LO    RW      0x0000_0000    [31:4] address bits 31:4
+0x0D     EDGE_BASE_HI    RW      0x0000_0000    [7:0] address bits 39:32
+0x0E     UPD_COUNT       RO      0x0000_0000    updates issued since START
+0x0F     UPD_CYCLES      RO      0x0000_0000    update-issue cycles since START
+0x10     JOB_CYCLES      RO      0x0000_0000    cycles from START to the return to IDLE
+0x11     ERR_INFO        RO      0x0000_0000    [15:0] index of the failing item
+=======  ==============  ======  =============  ===========================================
+
+A job latches NUM_POSES, NUM_EDGES, NUM_ITERS and the bases at START, and the
+configuration registers can be written at any time. STATUS.phase uses the
+phase codes of the block specification (0 IDLE to 8 DRAIN), and STATUS.error
+code and ERR_INFO use its error codes and rules (1 AXI_SLVERR to 6 ABORT).
+STATUS.busy is high in every phase other than IDLE, DRAIN included. A START
+that is taken clears STATUS.done, STATUS.error, the error code, ERR_INFO and
+the three counters, and leaves IRQ unchanged. The counters then count during
+the job and hold their values after it.
+
+5.2 Interrupts
+--------------
+
+``irq_done`` is IRQ[0] and ``irq_error`` is IRQ[1]. Both are levels. IRQ[0]
+is set when a job ends without error, and IRQ[1] when a job ends with an
+error or abort, in the same cycle as STATUS.done or STATUS.error. Writing 1 to
+a bit clears it.
+
+5.3 CSR handshake
+-----------------
+
+The ring node on ``ring_clk`` and the CSR file on ``clk`` exchange every
+access by a four-phase handshake on levels. Each side samples the other
+side's level through a two-flop synchroniser, and the data beside each level
+is held stable while the level is high. One access takes the four steps
+below.
+
+=====  ===============  ========================================================
+Step   Side             Action
+=====  ===============  ========================================================
+1      ring node        waits until it sees ack low, holds write, addr[7:0] and
+                        wdata[31:0] stable and raises req
+2      CSR file         sees req high, performs the access, holds rdata[31:0]
+                        and err stable and raises ack
+3      ring node        sees ack high, takes rdata and err, lowers req and sends
+                        the response
+4      CSR file         sees req low and lowers ack
+=====  ===============  ========================================================
+
+The core also sends a core-ready level to the ring side through its own
+synchroniser. The node raises req only while core-ready is high. If
+core-ready falls while req is high, the node lowers req and sends an error
+response. If the ring side sees ack rise and core-ready fall in the same
+cycle, the ack wins and the response is normal.
+
+After a core reset, core-ready stays low for 48 ``clk`` cycles (40 ns, four
+``ring_clk`` periods) and then until the core has seen req low through its
+synchroniser, which by then holds only samples taken after the reset. The
+ring side therefore samples every core reset as core-ready low at least three
+times, whatever the phase of the two clocks. A request that the ring side
+raised on a stale high sample is refused and dropped before the core becomes
+ready, and the ring side never waits for an acknowledge that will not come.
+The hold assumes that ``ring_clk`` is at most 12 times slower than ``clk``.
+The read data and err registers of the CSR file have no reset, so a core
+reset after ack has risen does not change what the ring side samples.
+
+After an error response no effect of the access remains. Either the access
+was not carried out, or it was carried out just before the core reset that
+caused the error and the reset undid it. A normal response means that the
+access was carried out once. A host can therefore repeat a refused access.
+
+======================
+6. Resets at the ports
+======================
+
+Both resets are asynchronous and active low, and each is synchronised in its
+own domain. A reset pulse must span at least two rising edges of its clock.
+The outputs of the domain reach their reset values by the fourth edge after
+the reset input falls (two synchroniser edges, the reset edge, and one edge
+for the unknown phase of the input). No port accepts a transfer while the
+logic behind it is in reset. The effect of each reset at the ports is listed
+below.
+
+=================  ============================================================
+Reset              Ports
+=================  ============================================================
+``rst_n``          Every AXI VALID and READY output is low, and the
+                   interrupts and CSRs return to their reset values. The ring
+                   node goes on forwarding and answers requests to node 9 with
+                   an error until the core is ready.
+``ring_rst_n``     ``ring_out_valid`` is low and ``ring_in_valid`` is ignored.
+                   The AXI port and the interrupts are not affected, and a
+                   running job goes on. If req was already high, the core
+                   still carries out that access, but its response is lost.
+=================  ============================================================
+
+The first accesses after a reset end have the outcomes below.
+
+* After ``ring_rst_n`` rises, the first flit accepted is the one sampled at
+  ring edge 3 (section 4.3).
+* After ``rst_n`` rises, core-ready rises after ``clk`` edge 51, counted from
+  the first edge that samples ``rst_n`` high (two synchroniser edges, the
+  48-cycle hold and one edge to check req), or later while req is high. The ring side sees it at the second ``ring_clk`` edge after it
+  rises. A request whose end is decoded before then gets an error response
+  with no effect.
+* ``rready`` and ``bready`` go high one ``clk`` cycle after the synchronised
+  core reset ends. No AR or AW is issued before a job starts.
+
+``rst_n`` must be asserted only together with the reset of the adjacent NoC
+router, because a core reset drops any AXI burst in progress.
+
+======================
+7. Concurrent requests
+======================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free.
+
+==============================================  ==============================================================
+Case                                            Outcome
+==============================================  ==============================================================
+START while busy, DRAIN included                Ignored. The write gets a normal response.
+ABORT while idle                                Ignored. The write gets a normal response.
+ABORT during DRAIN, or in the cycle a job       Ignored. The job ends with its own outcome.
+reaches DRAIN
+START and ABORT in one write                    START is taken when idle, ABORT when busy. The other bit is
+                                                ignored.
+Configuration write during a job                Accepted. The running job keeps the values latched at START.
+Read of STATUS or a counter during a job        Returns the current value.
+W1C of an IRQ bit in the cycle the job sets it  The set wins and the bit stays 1.
+START while IRQ bits are set                    IRQ is unchanged. The host clears it by W1C.
+Write to an RO or unmapped address              Error response, no effect.
+Second request to node 9 while one is in        Error response from a one-entry reject slot. At a packet
+service                                         boundary the response of the first request goes first if it
+                                                is ready, otherwise the error response goes out at once.
+Third request while one is in service and one   Dropped, no response.
+error response is still owed
+Request to node 9 while the core is in reset    Error response, no effect.
+or not yet ready
+Core reset while a request waits for ack        The request gets an error response and is not carried out.
+Core reset just after the core served a         Error response if the reset cuts ack before the ring side
+request                                         has seen it, normal response otherwise. The reset undoes
+                                                the access in both cases.
+Request raised on a stale core-ready after a    Refused with an error response before the core is ready,
+short core reset                                never carried out.
+Ack and a falling core-ready seen together      The ack wins and the response is normal.
+Ring reset while req is high                    The core carries out the access and the response is lost.
+Foreign packet while the node sends a           The packet waits in the forwarding buffer and follows after
+response                                        an idle cycle.
+Errors from two sources in one cycle            The code is taken in the order AXI, map word, computation,
+                                                ABORT.
+Second AXI error response                       Ignored. The first one sets the error code.
+Read of a block before its write has landed     The scoreboard holds the read until the write has landed.
+Read and write on one bank in one cycle         Never issued. The reservation table moves the read to a
+                                                later cycle.
+Two updates to one target block                 The later one reads the block after the earlier one has
+                                                landed. The order is column order.
+Two edges updating one H block                  As two updates, in edge order.
+R beats and B responses during a drain          The order is free. Both are accepted.
+==============================================  ==============================================================
