@@ -38,7 +38,10 @@ global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is repaired against a wider margin than at the tree, since sign-off's
+# extraction read hold at the fast corner about 6 ps worse than this flow's.
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

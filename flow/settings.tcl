@@ -64,3 +64,4 @@ set hold_margin            10.0
 # ---- routing --------------------------------------------------------------
 
 set route_layer_adjustment 0.25
+set route_hold_margin      20.0
