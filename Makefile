@@ -255,6 +255,49 @@ coverage:
 cases:
 	python3 model/gen_cases.py
 
+# ---- hand-off views -------------------------------------------------------
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_LIBS_SS := $(LIB_FILES)
+HANDOFF_LIBS_TT := $(subst _SS_,_TT_,$(LIB_FILES))
+HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
+HANDOFF_MODELS  := $(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+HANDOFF_COPIES  := $(addprefix $(HANDOFF_DIR)/,$(DESIGN_TOP).v $(DESIGN_TOP).spef $(DESIGN_TOP).gds func.sdc shift.sdc)
+
+.PHONY: handoff
+
+handoff: $(ROUTE_DIR)/route.odb $(GDS_DIR)/$(DESIGN_TOP).gds $(HANDOFF_MODELS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
+
+$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+
+# Timing model session
+define handoff_session
+	@echo "handoff: $(1)"
+	@mkdir -p $(HANDOFF_DIR)/run
+	@HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_DB=$(ROUTE_DIR)/route.odb HANDOFF_SPEF=$(ROUTE_DIR)/route.spef $(2) $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/run/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/run/$(1).log; exit 1; }
+endef
+
+HANDOFF_INPUTS  := $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/handoff.tcl flow/config.mk
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
+	$(call handoff_session,SS,HANDOFF_LEF=$(HANDOFF_LEF))
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS)
+	$(call handoff_session,$*)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(ROUTE_DIR)/route.v
+$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(ROUTE_DIR)/route.spef
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/$(DESIGN_TOP).gds
+$(HANDOFF_DIR)/func.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
+
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ---- sign-off ---------------------------------------------------------------
 
 # The whole sign-off of the routed block, then the project's own checks of what
