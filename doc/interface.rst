@@ -255,6 +255,13 @@ cycle, so their latency grows by the length of the response plus one. The
 extra delay shrinks by one for every idle input cycle beyond the first
 between packets, and the buffer cannot overflow.
 
+On a ring that carries packets with exactly one idle cycle between them, an
+answered read request leaves one more flit in the buffer, because its response
+and idle cycle take four output cycles where the request freed three. An
+answered write request leaves three fewer. After a few reads in such traffic a
+response waits until enough idle cycles beyond the first have arrived, so the
+ring must leave one such cycle for each read that the hosts expect answered.
+
 4.3 Framing after reset
 -----------------------
 

@@ -516,6 +516,7 @@
     bit          error;
     packet_t     tail;
     int          waited;
+    int          seen_before;
     reset_both();
     check_identity();
     traffic_on();
@@ -593,6 +594,30 @@
     ring_rst_n = 1;
     ring.queue_packet(ring.make_packet(header(READ_REQUEST, BLOCK_NODE, HOST_NODE, 0), {8'd0, CSR_ID}, 16'h0, 16'h0, 2));
     expect_silence("a read request sampled at ring edges 2 and 3 after reset");
+
+    // ring reset released under a foreign packet
+    // The tail of the cut packet must never leave the node, and the next packet must pass unchanged.
+    note("ring reset released in the middle of a foreign packet");
+    ring.wait_quiet(2);
+    ring.foreign_enable = 0;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (5) @(posedge ring_clk);
+    tail = long_foreign_packet();
+    tail.length = 8;
+    for (int i = 6; i < 8; i++)
+      tail.flits[16*i +: 16] = 16'(draw(random_state));
+    ring.queue_packet(tail);
+    wait (ring.busy_sending && ring.sending.foreign && ring.send_flit >= 2);
+    ring.foreign_expected.delete();
+    #(draw_below(random_state, 9000) / 1000.0);
+    ring_rst_n = 1;
+    wait (!ring.busy_sending);
+    seen_before = ring.foreign_seen;
+    ring.queue_packet(long_foreign_packet());
+    ring.wait_quiet(8);
+    if (ring.foreign_seen != seen_before + 1)
+      fail("the foreign packet after a ring reset released mid-packet did not pass");
     csr_expect(CSR_NUM_POSES, 32'(case_poses), "NUM_POSES after the ring resets");
     if (irq_done || irq_error)
       fail("the job ended before the ring resets were done, so they did not meet a running job");
@@ -628,6 +653,7 @@
     packet_t     tail;
     int          refused;
     logic [7:0]  read_only [7];
+    int          reads_done;
     reset_both();
     check_reset_values("after reset");
 
@@ -746,5 +772,46 @@
       csr_write(CSR_NUM_ITERS, 32'(i));
       csr_expect(CSR_NUM_ITERS, 32'(i), "NUM_ITERS under foreign traffic");
     end
+
+    // foreign packets one idle cycle apart while responses go out
+    // Every foreign packet must pass unchanged, and every request must get its response.
+    note("foreign packets one idle cycle apart around CSR traffic");
+    ring.gap_extra = 0;
+    ring.foreign_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      csr_write(CSR_NUM_ITERS, 32'(i + 40));
+      csr_expect(CSR_NUM_ITERS, 32'(i + 40), "NUM_ITERS on a full ring");
+      csr_expect(CSR_ID, ID_VALUE, "ID on a full ring");
+    end
+
+    // reads back to back on a full ring
+    // Each answered read leaves one more flit in the forwarding buffer, so the node must hold a
+    // response once the buffer is near full. The load eases when a read has waited 150 ring cycles.
+    note("reads back to back on a full ring");
+    reads_done = 0;
+    fork
+      begin
+        for (int i = 0; i < 16; i++) begin
+          csr_expect(CSR_ID, ID_VALUE, "ID read back to back on a full ring");
+          reads_done++;
+        end
+      end
+      begin
+        int last_done;
+        int waited_cycles;
+        last_done = 0;
+        waited_cycles = 0;
+        while (reads_done < 16 && ring.gap_extra == 0) begin
+          @(posedge ring_clk);
+          waited_cycles = (reads_done == last_done) ? waited_cycles + 1 : 0;
+          last_done = reads_done;
+          if (waited_cycles == 150) begin
+            note($sformatf("read %0d held on a full ring, the load eases", reads_done));
+            ring.gap_extra = 2;
+          end
+        end
+      end
+    join
+    ring.gap_extra = 2;
     ring.foreign_percent = 8;
   endtask
