@@ -13,8 +13,8 @@ plan step by step in three parts, which are ordinary operation (O), limits,
 errors and mode changes (L), and budgets (B). It recomputed the area, timing
 and clock budgets and reported only faults that it could show with a failing
 case. Every fault that the review found was fixed in the plan, and no target
-was relaxed. Case L7 comes from a later, second reading of the corrected
-plan, and case L8 from a testbench run of the fix for L7.
+was relaxed. Cases L7, L9, L10 and B4 come from a later, second reading of
+the corrected plan, and case L8 from a testbench run of the fix for L7.
 
 The findings are listed below with the testbench run or flow step that covers
 each one, and "open" marks a case that nothing covers yet. The runs are
@@ -103,6 +103,20 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | took effect. A host that retries applies the |          |                                          |                                  |
 |       | write twice.                                 |          |                                          |                                  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L9    | The ring has no flow control, and a node can | serious  | An 8-flit forwarding buffer holds        | ring (foreign packets one idle   |
+|       | not stall its upstream neighbour. A response |          | arriving foreign flits while a response  | cycle apart around CSR traffic,  |
+|       | produced after the request's slot has passed |          | leaves, and a response starts only when  | then reads back to back until    |
+|       | had no guaranteed place between packets one  |          | the buffer can take every flit that      | the node holds a response; a     |
+|       | idle cycle apart, and the outcome of a       |          | arrives meanwhile. A second request gets | node without the room check      |
+|       | second request during a handshake was not    |          | an error response from a reject slot.    | corrupts a foreign packet there) |
+|       | given.                                       |          | The ring load that answered reads need   |                                  |
+|       |                                              |          | is specified.                            |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| L10   | After a ring reset the node forwarded the    | serious  | Forwarding, like decoding, waits until   | ring_reset (reset released under |
+|       | tail of a packet cut by the reset. The next  |          | ring_in_valid has been low after reset,  | a foreign packet: no flit of its |
+|       | node saw an idle cycle and then a data flit, |          | so a cut packet's tail never leaves the  | tail leaves, and the next packet |
+|       | which it could decode as a write request.    |          | node.                                    | passes unchanged)                |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
 |       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
 |       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present (insertion 458.3 ps and  |
@@ -120,4 +134,11 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | quadrant put 1,960 wires through one cut.    |          | so the select is an OR chain that meets  | on the routed design: every      |
 |       |                                              |          | at the row centre, and every cut carries | segment has positive slack, 23   |
 |       |                                              |          | one 384-bit bus.                         | of 91 fail on station placement. |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B4    | The plan named no clock latency outside the  | serious  | The port budgets count from the mean     | make clock-report on the routed  |
+|       | block, so the port delays counted from the   |          | clock arrival at the block's registers,  | design prints the window for     |
+|       | clk pin. With 335 ps of insertion, 131 ps    |          | and the integration notes give the SoC   | each interface and corner. Open: |
+|       | clock to output and 420 ps of output delay,  |          | clock latency window in which the AXI    | the window is not yet agreed     |
+|       | an interrupt flop needed 886 ps against      |          | and interrupt paths still meet, taken    | with the SoC owner.              |
+|       | 808 ps.                                      |          | from the routed block's slacks.          |                                  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -459,3 +459,38 @@ Two updates to one target block                 The later one reads the block af
 Two edges updating one H block                  As two updates, in edge order.
 R beats and B responses during a drain          The order is free. Both are accepted.
 ==============================================  ==============================================================
+
+====================
+8. Integration notes
+====================
+
+8.1 Clock latency on the core-clock ports
+-----------------------------------------
+
+The budgets of the AXI ports and the interrupt outputs in section 1 count from
+the mean clock arrival at the block's registers, not from the ``clk`` pin. The
+SoC registers on the far side of these ports (the NoC router's AXI registers
+and the interrupt capture registers) are therefore assumed to be clocked at
+that latency, measured from the same ``clk`` edge at the block's pin. A SoC
+latency above the mean by d ps takes d ps of setup slack from the inputs and of
+hold slack from the outputs, and a latency below the mean does the reverse.
+
+The table below gives, for each corner, the block's mean arrival and the range
+of SoC latency in which every AXI and interrupt path still meets setup and
+hold. It comes from the worst slack of each interface in ``make clock-report``
+on the routed run R8, which prints the range for each interface.
+
+=======  ===========  ===============  ===============  ===================================
+Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
+=======  ===========  ===============  ===============  ===================================
+SS       425.3        351.9            468.7            AXI input hold, AXI input setup
+TT       329.6        278.3            351.0            AXI input hold, AXI output hold
+FF       279.5        260.0            309.3            AXI input hold, AXI output hold
+=======  ===========  ===============  ===============  ===================================
+
+With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
+interface fails: AXI inputs miss hold by about 260 ps at FF, and the
+interrupt outputs miss setup by about 217 ps at SS. The SoC clock tree must
+reach the router within the window at every corner. The figures move with
+every change of the block's clock tree and must be agreed with the SoC owner
+before the outline is frozen. They have not been agreed yet.

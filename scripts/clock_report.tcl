@@ -40,6 +40,28 @@ if {[info exists ::env(CLOCK_SUMMARY)]} {
             [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "ok"}]]
     }
 
+    # SoC clock latency window by interface
+    say $report ""
+    say $report "SoC clock latency at which each interface still meets, from the worst setup and hold slack"
+    set columns "%-6s %-8s %9s %9s %9s %9s %9s"
+    say $report [format $columns corner port "mean ps" "setup ps" "hold ps" "min ps" "max ps"]
+    foreach file $::env(CLOCK_SUMMARY) {
+        set channel [open $file]
+        set figures [read $channel]
+        close $channel
+        dict with figures {}
+        dict for {name window} $windows {
+            lassign $window setup hold low high
+            if {$low eq "none"} {
+                say $report [format "%-6s %-8s FAIL no constrained path" $corner $name]
+                incr failures
+                continue
+            }
+            say $report [format $columns $corner $name $mean_arrival $setup $hold $low $high]
+        }
+    }
+    say $report "The window is a figure for the SoC's clock tree, not a target of the block."
+
     # Threshold mix and footer
     set slvt_result [expr {$slvt_pct > $slvt_max_pct ? "FAIL" : "ok"}]
     if {$slvt_result ne "ok"} { incr failures }
@@ -109,6 +131,47 @@ set insertion_max [tcl::mathfunc::max {*}$arrivals]
 set early_min     [tcl::mathfunc::min {*}$early]
 set late_max      [tcl::mathfunc::max {*}$late]
 
+# ---- SoC clock latency window ----------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, so the
+# SoC's registers on the far side are assumed to be clocked at that latency.
+# A SoC latency above the mean by d costs d of setup slack into the block and
+# of hold slack out of it, and the reverse below the mean. The slacks of each
+# interface bound the SoC latency for which its paths still meet.
+set mean_arrival [mean_clock_arrival clk]
+set interfaces [dict create \
+    axi_in  [list in  [get_ports -filter "direction == input" m_axi_*]] \
+    axi_out [list out [get_ports -filter "direction == output" m_axi_*]] \
+    irq_out [list out [get_ports {irq_done irq_error}]]]
+set windows {}
+dict for {name entry} $interfaces {
+    lassign $entry direction ports
+    set worst {}
+    foreach side {max min} {
+        if {$direction eq "in"} {
+            set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+        } else {
+            set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+        }
+        set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+        dict set worst $side $slack
+    }
+    set setup [dict get $worst max]
+    set hold  [dict get $worst min]
+    if {$setup eq "none" || $hold eq "none"} {
+        dict set windows $name [list $setup $hold none none]
+        continue
+    }
+    if {$direction eq "in"} {
+        set low  [expr {$mean_arrival - $hold}]
+        set high [expr {$mean_arrival + $setup}]
+    } else {
+        set low  [expr {$mean_arrival - $setup}]
+        set high [expr {$mean_arrival + $hold}]
+    }
+    dict set windows $name [list [format %.1f $setup] [format %.1f $hold] [format %.1f $low] [format %.1f $high]]
+}
+
 # ---- threshold mix --------------------------------------------------------
 
 set cells 0
@@ -134,7 +197,9 @@ set figures [dict create \
     skew_ocv      [format %.1f [expr {$late_max - $early_min}]] \
     cells         $cells \
     slvt_cells    $slvt_cells \
-    slvt_pct      [format %.2f [expr {100.0 * $slvt_cells / $cells}]]]
+    slvt_pct      [format %.2f [expr {100.0 * $slvt_cells / $cells}]] \
+    mean_arrival  [format %.1f $mean_arrival] \
+    windows       $windows]
 set channel [open $::env(CLOCK_FIGURES) w]
 dict for {key value} $figures { puts $channel [list $key $value] }
 close $channel
