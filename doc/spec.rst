@@ -970,10 +970,12 @@ Run                   Content
                       cycle after each
 ``short_core_reset``  core resets of 6 cycles at 32 phases of a CSR write
 ``ring_reset``        ring reset alone in mid-packet, with foreign packets
-                      inside the node and in mid-job, access in the first
-                      accepted ring cycle
+                      inside the node, released under a foreign packet
+                      and in mid-job, access in the first accepted ring
+                      cycle
 ``ring``              register map, field widths, malformed and colliding
-                      requests under foreign traffic
+                      requests under foreign traffic, and reads on a full
+                      ring until a response is held
 ====================  ======================================================
 
 Unit testbenches count L_RD and L_WB for every bank, pose memory and RHS
