@@ -30,7 +30,9 @@ add_pdn_stripe -grid core_grid -layer M9 -width $grid_strap_width -pitch $grid_s
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $grid_cut_pitch
+# A via stack as tall as an M8 strap leaves M6 pads wider than the layer's
+# 0.64 um limit, so the stacks from M5 take two rows of cuts.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $grid_cut_pitch -max_rows $grid_stack_rows
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $grid_cut_pitch
 
 # ---- macro grid -----------------------------------------------------------
@@ -42,7 +44,7 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
 add_pdn_stripe -grid macro_grid -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset 1.0 -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
 add_pdn_connect -grid macro_grid -layers {M4 M5}
-add_pdn_connect -grid macro_grid -layers {M5 M8} -max_columns 2 -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid macro_grid -layers {M5 M8} -max_columns 2 -max_rows $grid_stack_rows -cut_pitch $grid_cut_pitch
 
 pdngen
 

@@ -19,6 +19,33 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # trees for the wide enables of the bank stations and operand registers.
 set_max_fanout $max_fanout [current_design]
 
+# ---- port buffers ---------------------------------------------------------
+
+# An input that drives a logic gate, or an output that a logic gate drives,
+# gets a buffer of its own, so that the SoC side sees one known cell there.
+# Ports that meet a flop, a buffer or an inverter are left alone, and the
+# clock and scan ports are built elsewhere.
+# The buffers are kept, since repair would otherwise remove them again.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(clk|ring_clk|scan_)} [$bterm getName]]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|DFF|SDF|ICG)} $master]} { lappend gates $master }
+    }
+    if {![llength $gates]} continue
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "place: $port_buffers ports buffered"
+
 # ---- global placement -----------------------------------------------------
 
 foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {

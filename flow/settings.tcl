@@ -39,10 +39,12 @@ set macro_strap_pitch      4.0
 # The default cut pitch of the V6 and V8 arrays is below the spacing of the
 # kit's rule deck, so the grid's via stacks take a wider one.
 set grid_cut_pitch         0.114
+set grid_stack_rows        2
 
 # ---- placement ------------------------------------------------------------
 
 set place_density          0.60
+set port_buffer_cell       BUFx2_ASAP7_75t_R
 set setup_margin           0.0
 set max_fanout             24
 set slvt_share_max         32.0
