@@ -119,8 +119,8 @@ selected by name (``+test=NAME``) in the top-level testbench.
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
 |       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
-|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present (insertion 458.3 ps and  |
-|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 63.7 ps at SS, trunk and    |
+|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present (insertion 443.3 ps and  |
+|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 62.3 ps at SS, trunk and    |
 |       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | branches within budget, leaf     |
 |       | the root buffer.                             |          | budget.                                  | part over).                      |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -986,28 +986,31 @@ exercise the AXI manager and the ring node on their own.
 11. Results
 ===========
 
-The targets and the measured results are listed below. A result is entered
-only from a recorded run, and "open" marks a figure that has not been entered
-from one yet.
+The targets and the measured results are listed below, each from the run
+named beside it. R9 is the routed run of the flow, and run 05 is the whole
+sign-off of the earlier routed run R8, whose layout differs from R9 only in
+the grid's via stacks and four port buffers. Figures in bold miss their
+target.
 
-=======================================  ==========================  ========
+=======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
-=======================================  ==========================  ========
-Setup slack, both modes, both clocks     >= 0 ps                     open
-Hold slack, both modes, SS and FF        >= 0 ps                     open
-Core clock skew                          <= 60 ps                    open
-Core insertion delay from corner pin     <= 380 ps                   open
-SLVT share of cells                      <= 32%                      open
-Utilization at RTL freeze                56%                         open
-Static IR drop a rail                    <= 3%                       open
-Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          open
-Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          open
-Update interval x N                      <= 216 cycles               open
-Standard cells                           about 82,000 (estimate)     open
-Routed stations match the bus plan       every bank bus              open
-Station segment slack                    > 0 ps                      open
-Testbench runs                           all 10 pass                 open
-No unknown control output after reset    four-state simulation       open
-Scan shift through every chain           16 chains                   open
-Routed netlist equal to the RTL          equivalence proved          open
-=======================================  ==========================  ========
+=======================================  ==========================  ==========================================
+Setup slack, func, SS                    >= 0 ps                     +33.7 ps (run 05), +25.4 ps (R9 flow)
+Hold slack, func, FF                     >= 0 ps                     +4.3 ps (run 05), +11.9 ps (R9 flow)
+Setup and hold, shift                    >= 0 ps                     +6.22 ns, +4.3 ps (run 05)
+Core clock skew, SS                      <= 60 ps                    **62.3 ps** (R9)
+Core insertion delay from corner pin     <= 380 ps                   **443.3 ps** at SS (R9)
+SLVT share of cells                      <= 32%                      7.7% (R9)
+Utilization at RTL freeze                56%                         55.7% placed (R9)
+Static IR drop a rail                    <= 3%                       **4.14% VDD, 4.10% VSS** (R9), 2.61% and 2.13% (run 05), estimates
+Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          5 cycles, store unit testbench
+Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          4 cycles, store unit testbench
+Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload``
+Standard cells                           about 82,000 (estimate)     85,974 synthesized
+Routed stations match the bus plan       every bank bus              **68 of 91 segments** (R9)
+Station segment slack                    > 0 ps                      worst +109.8 ps (R9)
+Testbench runs                           all 10 pass                 10 of 10 (run 05)
+No unknown control output after reset    four-state simulation       9 of 9 outputs known (R9)
+Scan shift through every chain           16 chains                   16 of 16 (R9 routed netlist)
+Routed netlist equal to the RTL          equivalence proved          proved (R9)
+=======================================  ==========================  ==========================================

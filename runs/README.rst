@@ -23,9 +23,16 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 04    R2, first tree and route        detailed route  -65.3      -0.07      0.0         0         0      20,343
 04    R3, chain 15 ports on ring_clk  detailed route  0.0        0.0        +5.2        0         0      20,997
 04    R8, hold margin 20 ps           detailed route  0.0        0.0        +8.6        0         0      21,754
-05    full sign-off of the routed     sign-off
-      block
+05    whole sign-off of R8            sign-off        +33.7      0.0        +4.3                  604
+05    R9, grid stacks, port buffers   detailed route  +25.4      0.0        +11.9       0         0      21,431
+06    A, station regions, all         global route    -102.8     -8.59      -2.3
+06    B, station regions, read        clock tree      0.0        0.0        0.0
+07    A, fourth H-tree level          clock tree      0.0        0.0        0.0
+07    B, routed tree repair           ECO (undone)
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
-why the first of them failed.
+why the first of them failed. The sign-off row gives the figures of the
+sign-off's own extraction and its DRC marker count, and the flow rows after
+R8 give the flow's extraction (check-route) where the run was routed. Runs 06
+and 07 were stopped early and changed nothing in the flow.
