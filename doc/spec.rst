@@ -995,8 +995,8 @@ target.
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
 =======================================  ==========================  ==========================================
-Setup slack, func, SS                    >= 0 ps                     +33.7 ps (run 05), +25.4 ps (R9 flow)
-Hold slack, func, FF                     >= 0 ps                     +4.3 ps (run 05), +11.9 ps (R9 flow)
+Setup slack, func, SS                    >= 0 ps                     +33.7 ps (run 05), +33.9 ps (R9 sign-off)
+Hold slack, func, FF                     >= 0 ps                     +4.3 ps (run 05), +6.5 ps (R9 sign-off)
 Setup and hold, shift                    >= 0 ps                     +6.22 ns, +4.3 ps (run 05)
 Core clock skew, SS                      <= 60 ps                    **62.3 ps** (R9)
 Core insertion delay from corner pin     <= 380 ps                   **443.3 ps** at SS (R9)

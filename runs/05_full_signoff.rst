@@ -95,10 +95,13 @@ with a copy of the configuration that names R9's files.
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 4.1367 % (at most 3), 29 mV at u_blkmap.g_macro[1].u_sram.u_ram (309.72, 243.432)
            fail drop/VSS: 4.1026 % (at most 3), 28.7 mV at u_blkmap.g_macro[3].u_sram.u_ram (318.08, 243.816)
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.833 setup_slack_ns=0.033858 hold_slack_ns=0.006549
 
 The early sign-off of R9's placed DEF passed (lock, placement, exceptions,
-constrained and sdc). A slack and electrical run on R9 did not finish in this
-session, so the port buffer check has not been seen to pass on R9.
+constrained and sdc). On R9 sign-off's setup slack is +33.9 ps and its hold
+slack +6.5 ps, and every port meets a buffer, an inverter or a flop.
 
 The DRC fault is gone, but the two-row stacks raised the static IR drop from
 2.61% to 4.14% on VDD and from 2.13% to 4.10% on VSS, over the 3% limit. The

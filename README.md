@@ -12,8 +12,8 @@ ASAP7 block with 46 SRAM macros, a 1.2 GHz core clock, an AXI4 manager to DRAM a
 
 The block is **not signed off**. The last whole sign-off run (run 05, on the routed run
 R8) failed on grid via stacks and two unbuffered ports, and left the mutant score open.
-Both faults are fixed in the flow, and sign-off's DRC passes on the routed run R9 that
-comes from the fix. The smaller via stacks raised the static IR drop to 4.14% on VDD and
+Both faults are fixed in the flow, and sign-off's DRC, electrical and slack checks pass
+on the routed run R9 that comes from the fix. The smaller via stacks raised the static IR drop to 4.14% on VDD and
 4.10% on VSS, over the 3% limit, so the grid needs another change. The whole sign-off has not yet run
 on R9. The project's own clock and bus-plan checks also miss their targets. Every miss
 stands in `signoff/pending` with its figure.
@@ -27,8 +27,8 @@ are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS, 5% OCV | >= 0 ps | +33.7 ps sign-off (R8); +25.4 ps flow (R9) | run 05; `make check-route` |
-| Hold slack, func, FF | >= 0 ps | +4.3 ps sign-off (R8); +11.9 ps flow (R9) | run 05; `make check-route` |
+| Setup slack, func, SS, 5% OCV | >= 0 ps | +33.7 ps sign-off (R8); +33.9 ps sign-off (R9) | run 05; slack run on R9 |
+| Hold slack, func, FF | >= 0 ps | +4.3 ps sign-off (R8); +6.5 ps sign-off (R9) | run 05; slack run on R9 |
 | Setup and hold, shift mode | >= 0 ps | +6.22 ns setup, +4.3 ps hold (R8) | run 05 |
 | Core clock skew | <= 60 ps | **62.3 ps** SS, 50.9 ps TT, 43.4 ps FF (R9) | `make clock-report` |
 | Core insertion from the corner pin | <= 380 ps | **443.3 ps** SS, 342.3 ps TT, 287.8 ps FF (R9) | `make clock-report` |
@@ -42,7 +42,7 @@ are recorded in `runs/`.
 | Standard cells | about 82,000 (estimate) | 85,974 synthesized; 136,867 routed with tree, repair and scan buffers (R9) | synthesis, route stage |
 | Router DRC markers | 0 | 0 (R9) | `make check-route` |
 | Sign-off DRC | no class beyond a stock block's | **604 M6.W.2** markers (R8); passed on R9 (3 of 3 items) | run 05; DRC-only run on R9 |
-| Ports behind a buffer | every port | **2 ports** without (R8); R9 places a kept buffer at the 4 ports that meet logic, and sign-off's check has not yet run to the end on R9 | run 05; place stage |
+| Ports behind a buffer | every port | **2 ports** without (R8); electrical passed on R9 (13 of 13 items) | run 05; slack and electrical run on R9 |
 | Mutants caught | 85% | **23 of 30** (76.7%) | run 05 and CI |
 
 The die is 529.20 x 266.76 um (141,169 um2); the core is 524.88 x 262.44 um (137,750 um2),
