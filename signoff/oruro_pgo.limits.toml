@@ -81,3 +81,14 @@ load_ff = 5
 figure = "update_lane_cycles"       # FMA lanes times the sustained update interval
 value = "bench_update_interval_cycles * bench_fma_lanes"
 max = 216
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"             # 529.20 x 266.76 um die, 56% utilization of its core
+max = 141170
+
+[[goal]]
+figure = "outline_aspect"           # 2:1, long side east-west
+value = "die_width_um / die_height_um"
+min = 1.95
+max = 2.05
