@@ -23,16 +23,16 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width $rail_strap_width -pitch $grid_strap_pitch \
     -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $rail_strap_width}]
-add_pdn_stripe -grid core_grid -layer M8 -width $grid_strap_width -pitch $grid_strap_pitch \
-    -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $grid_strap_width}]
+add_pdn_stripe -grid core_grid -layer M8 -width $grid_m8_width -pitch $grid_m8_pitch \
+    -offset [expr {$grid_m8_pitch / 4}] -spacing [expr {$grid_m8_pitch / 2 - $grid_m8_width}]
 add_pdn_stripe -grid core_grid -layer M9 -width $grid_strap_width -pitch $grid_strap_pitch \
     -offset [expr {$grid_strap_pitch / 4}] -spacing [expr {$grid_strap_pitch / 2 - $grid_strap_width}]
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
-# A via stack as tall as an M8 strap leaves M6 pads wider than the layer's
-# 0.64 um limit, so the stacks from M5 take two rows of cuts.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $grid_cut_pitch -max_rows $grid_stack_rows
+# The via stacks from M5 are as tall as the M8 straps; the check below holds
+# their M6 pads within the layer's width rule.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $grid_cut_pitch
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $grid_cut_pitch
 
 # ---- macro grid -----------------------------------------------------------
@@ -44,7 +44,7 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
 add_pdn_stripe -grid macro_grid -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset 1.0 -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
 add_pdn_connect -grid macro_grid -layers {M4 M5}
-add_pdn_connect -grid macro_grid -layers {M5 M8} -max_columns 2 -max_rows $grid_stack_rows -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid macro_grid -layers {M5 M8} -max_columns 2 -cut_pitch $grid_cut_pitch
 
 pdngen
 
@@ -52,6 +52,27 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# M6 runs east-west, so a via stack's M6 pad is as wide as its height. The
+# stage fails on any pad taller than the layer's rule allows.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pad_worst 0.0
+set pad_over  0
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            foreach shape [$sbox getViaBoxes] {
+                if {[[$shape getTechLayer] getName] ne "M6"} continue
+                set height [expr {([$shape yMax] - [$shape yMin]) / double($dbu)}]
+                if {$height > $pad_worst} { set pad_worst $height }
+                if {$height > $grid_m6_pad_max} { incr pad_over }
+            }
+        }
+    }
+}
+puts [format "grid: M6 pads up to %.3f um, %d over %.2f um" $pad_worst $pad_over $grid_m6_pad_max]
+if {$pad_over > 0} { error "grid: $pad_over M6 pads wider than $grid_m6_pad_max um" }
 
 write_db  $out_dir/grid.odb
 write_def $out_dir/grid.def

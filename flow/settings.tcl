@@ -33,13 +33,18 @@ set pin_layer_vertical     M5
 set rail_strap_width       0.12
 set grid_strap_width       1.2
 set grid_strap_pitch       10.8
+# M8 straps narrower than the 0.64 um that the M6 rule allows a pad across a
+# horizontal layer, at half the M9 pitch, so that the M5-to-M8 via stacks keep
+# their full height and M8 keeps the metal of 1.2 um straps at 10.8 um.
+set grid_m8_width          0.544
+set grid_m8_pitch          5.4
+set grid_m6_pad_max        0.64
 set macro_strap_width      0.12
 set macro_strap_pitch      4.0
 
 # The default cut pitch of the V6 and V8 arrays is below the spacing of the
 # kit's rule deck, so the grid's via stacks take a wider one.
 set grid_cut_pitch         0.114
-set grid_stack_rows        2
 
 # ---- placement ------------------------------------------------------------
 
