@@ -73,11 +73,31 @@ proc serpentine {flops stripe_height} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# The core flops are cut into equal runs of the one serpentine, so every
-# chain covers its own band of the die.
+# Within each tile of a stripe, flops behind one clock gate follow each other,
+# since a hop between two gated trees sees their skew and takes a hold buffer
+# in most cases (18,451 hold buffers on scan inputs in R10). Whole groups in
+# one serpentine tripled the scan wire of R10 and left global routing
+# congested (R11). Tiles keep each hop within a tile's width.
+set tile_width [expr {5 * $stripe_height}]
+set keyed {}
+foreach inst $core_flops {
+    lassign [$inst getLocation] x y
+    set stripe [expr {$y / $stripe_height}]
+    set tile   [expr {$x / $tile_width}]
+    set along  [expr {$stripe % 2 ? -$x : $x}]
+    set tile   [expr {$stripe % 2 ? -$tile : $tile}]
+    lappend keyed [list $stripe $tile [[[$inst findITerm CLK] getNet] getName] $along $inst]
+}
+set keyed [lsort -integer -index 3 $keyed]
+set keyed [lsort -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+set core_order [lmap item $keyed {lindex $item 4}]
+
+# The core flops are cut into equal runs of that order, so every chain covers
+# its own band of the die.
 set core_chain_count 15
 set ring_chain       15
-set core_order       [serpentine $core_flops $stripe_height]
 set total            [llength $core_order]
 set chains           [dict create]
 set start            0
