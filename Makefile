@@ -17,16 +17,17 @@ SCAN_DIR      := $(FLOW_DIR)/scan
 PLACE_DIR     := $(FLOW_DIR)/place
 CTS_DIR       := $(FLOW_DIR)/cts
 ROUTE_DIR     := $(FLOW_DIR)/route
+ECO_DIR       := $(FLOW_DIR)/eco
 GDS_DIR       := $(FLOW_DIR)/gds
 PICTURE       := doc/layout_placed.png
 PICTURE_ROUTED := doc/layout_routed.png
 SIGNOFF_TOML  := signoff/oruro_pgo.toml
 
-.PHONY: all flow synth floorplan grid scan place cts route gds picture picture-routed check-floorplan early ci FORCE
+.PHONY: all flow synth floorplan grid scan place cts route eco gds picture picture-routed check-floorplan early ci FORCE
 
 all: flow gds picture picture-routed
 
-flow: route
+flow: eco
 
 # ---- stamps ---------------------------------------------------------------
 
@@ -111,12 +112,12 @@ $(PICTURE): $(PLACE_DIR)/place.def flow/picture.tcl
 # The routed picture shows the M6 and M7 wires of the bank buses and the clock trunk.
 picture-routed: $(PICTURE_ROUTED)
 
-$(PICTURE_ROUTED): $(ROUTE_DIR)/route.def flow/picture.tcl
+$(PICTURE_ROUTED): $(ECO_DIR)/eco.def flow/picture.tcl
 	@echo "flow: routed picture"
-	@PICTURE_DEF=$< PICTURE_PNG=$(ROUTE_DIR)/layout_full.png PICTURE_LAYERS="M6 M7" $(VIEW_RUN) flow/picture.tcl \
-	    > $(ROUTE_DIR)/picture.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/picture.log; exit 1; }
+	@PICTURE_DEF=$< PICTURE_PNG=$(ECO_DIR)/layout_full.png PICTURE_LAYERS="M6 M7" $(VIEW_RUN) flow/picture.tcl \
+	    > $(ECO_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
 	@mkdir -p $(@D)
-	convert $(ROUTE_DIR)/layout_full.png -resize 1100x -strip $@
+	convert $(ECO_DIR)/layout_full.png -resize 1100x -strip $@
 
 # ---- checks ---------------------------------------------------------------
 
@@ -130,16 +131,16 @@ early: $(PLACE_DIR)/place.odb
 # ---- routed design check --------------------------------------------------
 
 ROUTE_CHECK_DIR     ?= $(FLOW_DIR)/route_check
-ROUTE_CHECK_DB      ?= $(ROUTE_DIR)/route.odb
-ROUTE_CHECK_SPEF    ?= $(ROUTE_DIR)/route.spef
-ROUTE_CHECK_DRC     ?= $(ROUTE_DIR)/drc.rpt
+ROUTE_CHECK_DB      ?= $(ECO_DIR)/eco.odb
+ROUTE_CHECK_SPEF    ?= $(ECO_DIR)/eco.spef
+ROUTE_CHECK_DRC     ?= $(ECO_DIR)/drc.rpt
 ROUTE_CHECK_SDC     ?= $(FUNC_SDC)
 ROUTE_CHECK_PENDING ?= signoff/pending
 
 .PHONY: check-route
 
 # The run passes only with its report complete and every item passed.
-check-route: $(ROUTE_DIR)/route.odb
+check-route: $(ECO_DIR)/eco.odb
 	@mkdir -p $(ROUTE_CHECK_DIR)
 	@rm -f $(ROUTE_CHECK_DIR)/check_route.rpt
 	@ROUTE_CHECK_DESIGN=$(ROUTE_CHECK_DB) ROUTE_CHECK_SPEF=$(ROUTE_CHECK_SPEF) ROUTE_CHECK_DRC=$(ROUTE_CHECK_DRC) \
@@ -158,12 +159,21 @@ PLAN_CORNERS  := SS TT FF
 
 # The latest database is checked: routed if there is one, else placed (bus
 # plan) or after the tree (clock report).
-PLAN_DB       ?= $(firstword $(wildcard $(ROUTE_DIR)/route.odb) $(PLACE_DIR)/place.odb)
-PLAN_SPEF     ?= $(if $(filter $(ROUTE_DIR)/route.odb,$(PLAN_DB)),$(wildcard $(ROUTE_DIR)/route.spef))
-CLOCK_DB      ?= $(firstword $(wildcard $(ROUTE_DIR)/route.odb $(CTS_DIR)/cts.odb) $(PLACE_DIR)/place.odb)
-CLOCK_SPEF    ?= $(if $(filter $(ROUTE_DIR)/route.odb,$(CLOCK_DB)),$(wildcard $(ROUTE_DIR)/route.spef))
+PLAN_DB       ?= $(firstword $(wildcard $(ECO_DIR)/eco.odb) $(PLACE_DIR)/place.odb)
+PLAN_SPEF     ?= $(if $(filter $(ECO_DIR)/eco.odb,$(PLAN_DB)),$(wildcard $(ECO_DIR)/eco.spef))
+CLOCK_DB      ?= $(firstword $(wildcard $(ECO_DIR)/eco.odb $(CTS_DIR)/cts.odb) $(PLACE_DIR)/place.odb)
+CLOCK_SPEF    ?= $(if $(filter $(ECO_DIR)/eco.odb,$(CLOCK_DB)),$(wildcard $(ECO_DIR)/eco.spef))
 
-.PHONY: bus-plan clock-report
+.PHONY: bus-plan clock-report cell-growth
+
+# Routed cells by class against the synthesized count.
+cell-growth: $(ECO_DIR)/eco.odb $(SYNTH_DIR)/synth.v
+	@mkdir -p $(PLAN_DIR)
+	@rm -f $(PLAN_DIR)/cell_growth.rpt
+	@GROWTH_DB=$(ECO_DIR)/eco.odb GROWTH_SYNTH=$(SYNTH_DIR)/synth.v GROWTH_REPORT=$(PLAN_DIR)/cell_growth.rpt \
+	    $(PNR_RUN) scripts/cell_growth.tcl > $(PLAN_DIR)/cell_growth.log 2>&1; status=$$?; \
+	    if [ -f $(PLAN_DIR)/cell_growth.rpt ]; then cat $(PLAN_DIR)/cell_growth.rpt; else tail -n 20 $(PLAN_DIR)/cell_growth.log; fi; \
+	    exit $$status
 
 bus-plan: $(PLAN_DB) $(BUS_PLAN)
 	@mkdir -p $(PLAN_DIR)
@@ -191,7 +201,7 @@ clock-report: $(CLOCK_DB)
 # ---- equivalence ----------------------------------------------------------
 
 # The latest netlist of the flow is checked: routed if there is one, else placed.
-EQUIV_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/route.v) $(PLACE_DIR)/place.v)
+EQUIV_NETLIST ?= $(firstword $(wildcard $(ECO_DIR)/eco.v) $(PLACE_DIR)/place.v)
 EQUIV_DIR     ?= $(FLOW_DIR)/equiv
 EQUIV_BUDGET  ?= 1200
 
@@ -224,7 +234,7 @@ test-units:
 # ---- scan shift and reset tests -------------------------------------------
 
 # The shift test takes the placed netlist by default. The routed one is given
-# as SCAN_NETLIST (make scan-shift SCAN_NETLIST=$(ROUTE_DIR)/route.v), and
+# as SCAN_NETLIST (make scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v), and
 # keeps the chains of the placement.
 SCAN_NETLIST  ?= $(PLACE_DIR)/place.v
 SCAN_CHAINS   ?= $(PLACE_DIR)/chains.tsv
@@ -267,20 +277,20 @@ HANDOFF_COPIES  := $(addprefix $(HANDOFF_DIR)/,$(DESIGN_TOP).v $(DESIGN_TOP).spe
 
 .PHONY: handoff
 
-handoff: $(ROUTE_DIR)/route.odb $(GDS_DIR)/$(DESIGN_TOP).gds $(HANDOFF_MODELS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
+handoff: $(ECO_DIR)/eco.odb $(GDS_DIR)/$(DESIGN_TOP).gds $(HANDOFF_MODELS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
 
-$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+$(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb
 
 # Timing model session
 define handoff_session
 	@echo "handoff: $(1)"
 	@mkdir -p $(HANDOFF_DIR)/run
 	@HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_DB=$(ROUTE_DIR)/route.odb HANDOFF_SPEF=$(ROUTE_DIR)/route.spef $(2) $(PNR_RUN) flow/handoff.tcl \
+	    HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF=$(ECO_DIR)/eco.spef $(2) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/run/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/run/$(1).log; exit 1; }
 endef
 
-HANDOFF_INPUTS  := $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/handoff.tcl flow/config.mk
+HANDOFF_INPUTS  := $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef $(FUNC_SDC) flow/handoff.tcl flow/config.mk
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS,HANDOFF_LEF=$(HANDOFF_LEF))
@@ -288,8 +298,8 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(ROUTE_DIR)/route.v
-$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(ROUTE_DIR)/route.spef
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(ECO_DIR)/eco.v
+$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(ECO_DIR)/eco.spef
 $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/$(DESIGN_TOP).gds
 $(HANDOFF_DIR)/func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
@@ -308,8 +318,8 @@ SIGNOFF_OWN   := scan-shift-routed xprop clock-report bus-plan check-floorplan c
 
 .PHONY: signoff signoff-own scan-shift-routed store-latency
 
-scan-shift-routed: $(ROUTE_DIR)/route.v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTE_DIR)/route.v
+scan-shift-routed: $(ECO_DIR)/eco.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 
 store-latency:
 	bash tests/unit/store/run.sh
@@ -387,13 +397,25 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/cts.odb $(PNR_RUN) flow/route.tcl)
 
-$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v: $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
+
+# ---- ECO ------------------------------------------------------------------
+
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/eco.tcl flow/reports.tcl flow/settings.tcl flow/config.mk)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
+	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_INPUT=$(ROUTE_DIR)/route.odb STAGE_SPEF=$(ROUTE_DIR)/route.spef $(PNR_RUN) flow/eco.tcl)
+
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb
 
 # ---- GDS ------------------------------------------------------------------
 
 gds: $(GDS_DIR)/$(DESIGN_TOP).gds
 
-$(GDS_DIR)/$(DESIGN_TOP).gds: $(ROUTE_DIR)/route.def flow/gds.py
+$(GDS_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/eco.def flow/gds.py
 	@echo "flow: gds"
 	@mkdir -p $(@D)
 	@GDS_DEF=$< GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 \

@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : hold repair on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/reports.tcl
+set out_dir $::env(STAGE_DIR)
+
+# ---- design ---------------------------------------------------------------
+
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner fast $lib }
+read_db $::env(STAGE_INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers $clock_trunk_layers
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+
+# The routed design's own extraction, as written by the routing stage.
+read_spef $::env(STAGE_SPEF)
+
+# ---- hold repair ----------------------------------------------------------
+
+remove_fillers
+
+# Every cell of the routed design is locked, so that legalisation moves only
+# the buffers that the repair adds.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+global_route -start_incremental
+
+# The margin covers the difference between this extraction and sign-off's at
+# the fast corner (5.4 ps on R9).
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+detailed_placement
+
+# Nets of added or resized cells lose their wires and are routed again.
+set changed_nets [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $added cells added, $resized resized, [dict size $changed_nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+detailed_route -output_drc $out_dir/drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -verbose 1
+
+# ---- fill -----------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ---- outputs --------------------------------------------------------------
+
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
+write_verilog -remove_cells $::env(FILL_CELLS) $out_dir/eco.v
+
+# ---- reports --------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef $out_dir/eco.spef
+stage_report eco $out_dir
