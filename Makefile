@@ -257,44 +257,69 @@ cases:
 
 # ---- hand-off views -------------------------------------------------------
 
-HANDOFF_DIR     := build/handoff
-HANDOFF_LIBS_SS := $(LIB_FILES)
-HANDOFF_LIBS_TT := $(subst _SS_,_TT_,$(LIB_FILES))
-HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
-HANDOFF_MODELS  := $(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
-HANDOFF_COPIES  := $(addprefix $(HANDOFF_DIR)/,$(DESIGN_TOP).v $(DESIGN_TOP).spef $(DESIGN_TOP).gds func.sdc shift.sdc)
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_LIBS_SS  := $(LIB_FILES)
+HANDOFF_LIBS_TT  := $(subst _SS_,_TT_,$(LIB_FILES))
+HANDOFF_LIBS_FF  := $(FAST_LIB_FILES)
+HANDOFF_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN_TOP).v
+HANDOFF_MODELS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SPEFS    := $(HANDOFF_MODELS:.lib=.spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 
 .PHONY: handoff
 
-handoff: $(ROUTE_DIR)/route.odb $(GDS_DIR)/$(DESIGN_TOP).gds $(HANDOFF_MODELS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS)
 
-$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
-
-# Timing model session
+# One session a corner extracts the SPEF and writes the timing model; the SS
+# session also writes the abstract.
 define handoff_session
-	@echo "handoff: $(1)"
+	@echo "handoff: $(1) parasitics and model"
 	@mkdir -p $(HANDOFF_DIR)/run
 	@HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_DB=$(ROUTE_DIR)/route.odb HANDOFF_SPEF=$(ROUTE_DIR)/route.spef $(2) $(PNR_RUN) flow/handoff.tcl \
+	    HANDOFF_DB=$(ROUTE_DIR)/route.odb HANDOFF_RULES=$(HANDOFF_RULES) $(2) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/run/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/run/$(1).log; exit 1; }
 endef
 
-HANDOFF_INPUTS  := $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/handoff.tcl flow/config.mk
+HANDOFF_INPUTS   := $(ROUTE_DIR)/route.odb $(FUNC_SDC) flow/handoff.tcl flow/config.mk
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS,HANDOFF_LEF=$(HANDOFF_LEF))
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(ROUTE_DIR)/route.v
-$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(ROUTE_DIR)/route.spef
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/$(DESIGN_TOP).gds
-$(HANDOFF_DIR)/func.sdc: $(FUNC_SDC)
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
+# The plain SDC of a mode and corner is written from the mode's constraints
+# on the corner's parasitics, then read back in a fresh session.
+define handoff_sdc
+	@echo "handoff: $(notdir $@)"
+	@mkdir -p $(HANDOFF_DIR)/run
+	@HANDOFF_CORNER=$(2) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_DB=$(ROUTE_DIR)/route.odb \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef HANDOFF_MODE_SDC=$(1) HANDOFF_SDC=$@ \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/run/$(basename $(@F)).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/run/$(basename $(@F)).log; exit 1; }
+	@SDC_CHECK_FILE=$@ SDC_CHECK_LIB_FILES="$(HANDOFF_LIBS_$(2))" SDC_CHECK_DB=$(ROUTE_DIR)/route.odb \
+	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF_DIR)/run/$(basename $(@F))_read.log 2>&1; status=$$?; \
+	    grep -A 20 "^sdc check:" $(HANDOFF_DIR)/run/$(basename $(@F))_read.log \
+	    || tail -n 20 $(HANDOFF_DIR)/run/$(basename $(@F))_read.log; exit $$status
+endef
 
-$(HANDOFF_COPIES):
+HANDOFF_SDC_INPUTS := $(ROUTE_DIR)/route.odb flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+
+$(HANDOFF_DIR)/func_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(FUNC_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(FUNC_SDC),$*)
+
+$(HANDOFF_DIR)/shift_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(SHIFT_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(SHIFT_SDC),$*)
+
+$(HANDOFF_GDS): $(GDS_DIR)/$(DESIGN_TOP).gds
+$(HANDOFF_NETLIST): $(ROUTE_DIR)/route.v
+
+$(HANDOFF_GDS) $(HANDOFF_NETLIST):
 	@mkdir -p $(@D)
 	cp $< $@
 
