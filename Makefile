@@ -323,6 +323,70 @@ $(HANDOFF_GDS) $(HANDOFF_NETLIST):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# ---- hand-off checks --------------------------------------------------------
+
+# Each input can be replaced on the command line, to see a check fail on a
+# bad copy (HANDOFF_CHECK_LEF, HANDOFF_CHECK_MODEL_SS and so on).
+HANDOFF_CHECK_DIR     ?= $(HANDOFF_DIR)/check
+HANDOFF_CHECK_LEF     ?= $(HANDOFF_LEF)
+HANDOFF_CHECK_GDS     ?= $(HANDOFF_GDS)
+HANDOFF_CHECK_NETLIST ?= $(HANDOFF_NETLIST)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_CHECK_MODEL_$(corner) ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib))
+
+# Largest difference of port slack allowed between a model and the flat
+# design, derived in the integration notes.
+HANDOFF_TOLERANCE_PS  := 12
+
+HANDOFF_CHECKS        := handoff-check-abstract handoff-check-models handoff-check-netlist
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+
+handoff-check:
+	@passed=0; failed=0; \
+	for step in $(HANDOFF_CHECKS); do \
+	    echo "handoff-check: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "handoff-check: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "handoff-check: $$step FAILED"; fi; \
+	done; \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-check-abstract: $(HANDOFF_CHECK_LEF) $(HANDOFF_CHECK_GDS) $(ROUTE_DIR)/route.def
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_abstract.py --lef $(HANDOFF_CHECK_LEF) --def $(ROUTE_DIR)/route.def \
+	    --gds $(HANDOFF_CHECK_GDS) --settings flow/settings.tcl --report $(HANDOFF_CHECK_DIR)/abstract.rpt
+
+# Per corner, the flat design is timed with the sign-off constraints and with
+# the hand-off SDC, and the model with the hand-off SDC alone.
+define port_slacks
+	PORT_VIEW=$(1) PORT_SLACKS=$(HANDOFF_CHECK_DIR)/$(2)_$(3).tsv PORT_LIB_FILES="$(HANDOFF_LIBS_$(3))" \
+	    PORT_DB=$(ROUTE_DIR)/route.odb PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(3).spef \
+	    PORT_MODEL=$(HANDOFF_CHECK_MODEL_$(3)) PORT_NETLIST=$(HANDOFF_NETLIST) PORT_SDC=$(4) \
+	    $(PNR_RUN) scripts/port_slacks.tcl > $(HANDOFF_CHECK_DIR)/$(2)_$(3).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_CHECK_DIR)/$(2)_$(3).log; exit 1; }
+endef
+
+define model_corner
+	@echo "handoff-check-models: $(1)"
+	@$(call port_slacks,flat,flat_signoff,$(1),$(FUNC_SDC))
+	@$(call port_slacks,flat,flat_handoff,$(1),$(HANDOFF_DIR)/func_$(1).sdc)
+	@$(call port_slacks,model,model,$(1),$(HANDOFF_DIR)/func_$(1).sdc)
+
+endef
+
+handoff-check-models: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODEL_$(corner)) \
+                        $(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) $(HANDOFF_NETLIST)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach view,flat_signoff flat_handoff model,$(HANDOFF_CHECK_DIR)/$(view)_$(corner).tsv))
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call model_corner,$(corner)))
+	python3 scripts/check_models.py --corners $(HANDOFF_CHECK_CORNERS) --slacks $(HANDOFF_CHECK_DIR) \
+	    --sdc $(HANDOFF_DIR) --limits signoff/oruro_pgo.limits.toml --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --report $(HANDOFF_CHECK_DIR)/models.rpt
+
+handoff-check-netlist: $(HANDOFF_CHECK_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_CHECK_NETLIST) EQUIV_DIR=$(HANDOFF_CHECK_DIR)/equiv
+
 # ---- sign-off ---------------------------------------------------------------
 
 # The whole sign-off of the routed block, then the project's own checks of what
