@@ -494,3 +494,122 @@ interrupt outputs miss setup by about 217 ps at SS. The SoC clock tree must
 reach the router within the window at every corner. The figures move with
 every change of the block's clock tree and must be agreed with the SoC owner
 before the outline is frozen. They have not been agreed yet.
+
+8.2 Hand-off views
+------------------
+
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+database, and ``make handoff-check`` compares them with the routed design and
+the RTL (runs/10_handoff_views.rst). The figures of sections 8.2 to 8.4 come
+from the routed run R9.
+
+=============================  ==================================================
+File                           Content
+=============================  ==================================================
+``oruro_pgo.gds``              Layout with the kit's cell layouts merged in and
+                               the rows filled, the file that sign-off reads. The
+                               46 SRAMs are empty cells of their macro names,
+                               since the kit has no layout of them.
+``oruro_pgo.lef``              Abstract of the 529.20 x 266.76 um outline. The
+                               signal pins are on M5 along the south edge (447,
+                               ``clk`` at the southwest corner), on M4 on the west
+                               edge (19) and on M4 on the east edge (17). VDD and
+                               VSS are pins on the M9 straps (49 and 48) and the
+                               M8 straps (25 and 24). M1 to M7 are obstructed over
+                               the whole outline.
+``oruro_pgo_<corner>.lib``     Timing model of the ``func`` mode (section 8.4).
+``oruro_pgo.v``                Routed netlist with the 16 scan chains, without
+                               filler cells.
+``oruro_pgo_<corner>.spef``    Parasitics of the routed wires.
+``<mode>_<corner>.sdc``        Constraints of ``func`` and ``shift`` in plain SDC.
+=============================  ==================================================
+
+8.3 Corners and constraints
+---------------------------
+
+Every timing view exists at three corners, listed below. The SRAMs have a
+typical view only, which serves all three corners with the 10% derate of the
+block's constraints. The kit has one set of extraction rules, so the three SPEF
+files are extracted with the same rules, as in sign-off.
+
+=======  ==================  ==============  ===========================
+Corner   Cell libraries      Conditions      Use
+=======  ==================  ==============  ===========================
+SS       ASAP7 NLDM, SS      0.63 V, 100 C   setup
+TT       ASAP7 NLDM, TT      0.70 V, 25 C    typical figures
+FF       ASAP7 NLDM, FF      0.77 V, 0 C     hold
+=======  ==================  ==============  ===========================
+
+The block's own constraints count the port budgets of section 1 from the clock
+arrival at a reference register near the mean arrival, chosen by a procedure
+of the sign-off installation. The hand-off SDC holds that arrival as a number
+instead. An input delay adds the reference register's late arrival to the
+budget (its early arrival for ``-min``), and an output delay subtracts the
+early arrival (the late one for ``-min``), as the timer does with the
+reference register itself. The arrivals are given below and in a comment of
+each file. They are the same in both modes.
+
+=======  =====================  =====================
+Corner   ``clk`` early, late    ``ring_clk`` early, late
+=======  =====================  =====================
+SS       381.1 ps, 439.5 ps     175.0 ps, 200.9 ps
+TT       295.6 ps, 336.3 ps     141.7 ps, 162.0 ps
+FF       248.9 ps, 283.5 ps     124.8 ps, 142.5 ps
+=======  =====================  =====================
+
+A number carries no reconvergence credit for the clock path that the port
+register shares with the reference register. With the netlist and the SPEF of
+its corner, the hand-off SDC therefore gives port slacks up to 26.2 ps (SS),
+31.4 ps (TT) and 18.8 ps (FF) below the block's sign-off, and never above it.
+The files keep the drivers, loads, derates and exceptions of the block's
+constraints, and the clocks are propagated.
+
+8.4 Timing models
+-----------------
+
+Each model describes the block as one cell in the ``func`` mode, with
+``scan_en`` held at 0. It was written from the routed design and the SPEF of
+its corner, one corner a session, and without ``set_driving_cell``, so no
+driver delay of the block's constraints enters the arcs. It holds the
+clock-to-output arcs, the setup and hold checks of the inputs against ``clk``
+and ``ring_clk``, the clock-tree paths from each clock pin, the minimum period
+and pulse width of each clock, and the pin capacitances. Every delay arc has a
+late table and an early table, the early one in the group with an
+``sdf_cond``, so that a timer takes the longest path for setup and the
+shortest for hold.
+
+The tables hold nominal delays. The block's 5% early and late derates must be
+applied to the model instance, as the ``set_timing_derate`` lines of the
+hand-off SDC do. Timed with the hand-off SDC of its corner, each model gives
+the port slacks of the flat routed design, timed with the same SDC, within
+12 ps. That tolerance comes from the port nets. The model replaces each port
+net by its total capacitance, so the driving cell of an input sees the whole
+net at once, where the routed net hides part of it behind the wire resistance.
+The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
+``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
+routed net at SS, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
+between table points. On R9 the largest difference outside ``m_axi_wstrb`` is 9.3 ps at SS,
+9.2 ps at TT and 7.2 ps at FF.
+
+The models leave out the items below, which must be timed with the netlist,
+the SPEF and the SDC of the same corner.
+
+=============================  ================================================
+Item                           Effect in the model
+=============================  ================================================
+``shift`` mode                 Not modelled. The scan ports carry their ``func``
+                               arcs only.
+``rst_n``, ``ring_rst_n``      The block bounds them by ``set_max_delay``
+                               without clock latency, which a model cannot
+                               carry. Their setup arcs count the clock latency
+                               and read 365 ps and 153 ps too optimistic at SS.
+``m_axi_wstrb[15:1]``          The ``m_axi_wstrb[0]`` port net also drives the
+                               output buffers of bits 15 to 1, so their delay
+                               depends on the load of bit 0. Their late arcs
+                               match about 92 fF there, the pin's capacitance
+                               limit, and read up to 232 ps (SS) too pessimistic
+                               for setup at the specified 5 fF. Their early arcs
+                               read up to 25 ps (SS), 16 ps (TT) and 7 ps (FF)
+                               too optimistic for hold.
+Reconvergence credit           Lost at the ports, as in the hand-off SDC.
+=============================  ================================================
