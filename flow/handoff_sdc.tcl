@@ -97,11 +97,9 @@ if {![llength $recorded]} { error "no SDC command was recorded from $mode_sdc" }
 proc reference_offset {command words pin} {
     set side [expr {"-min" in $words ? "min" : "max"}]
     if {$command eq "set_input_delay"} {
-        set arrival [$pin arrival rise $side]
-        return $arrival
+        return [$pin arrival rise $side]
     }
-    set arrival [$pin arrival rise [expr {$side eq "max" ? "min" : "max"}]]
-    return [expr {-$arrival}]
+    return [expr {-[$pin arrival rise [expr {$side eq "max" ? "min" : "max"}]]}]
 }
 
 proc with_offset {words offset} {
