@@ -275,7 +275,7 @@ HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS)
 
-# One session a corner extracts the SPEF and writes the timing model; the SS
+# One session a corner extracts the SPEF and writes the timing model. The SS
 # session also writes the abstract.
 define handoff_session
 	@echo "handoff: $(1) parasitics and model"
