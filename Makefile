@@ -267,46 +267,135 @@ cases:
 
 # ---- hand-off views -------------------------------------------------------
 
-HANDOFF_DIR     := build/handoff
-HANDOFF_LIBS_SS := $(LIB_FILES)
-HANDOFF_LIBS_TT := $(subst _SS_,_TT_,$(LIB_FILES))
-HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
-HANDOFF_MODELS  := $(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
-HANDOFF_COPIES  := $(addprefix $(HANDOFF_DIR)/,$(DESIGN_TOP).v $(DESIGN_TOP).spef $(DESIGN_TOP).gds func.sdc shift.sdc)
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_LIBS_SS  := $(LIB_FILES)
+HANDOFF_LIBS_TT  := $(subst _SS_,_TT_,$(LIB_FILES))
+HANDOFF_LIBS_FF  := $(FAST_LIB_FILES)
+HANDOFF_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN_TOP).v
+HANDOFF_MODELS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SPEFS    := $(HANDOFF_MODELS:.lib=.spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 
 .PHONY: handoff
 
-handoff: $(ECO_DIR)/eco.odb $(GDS_DIR)/$(DESIGN_TOP).gds $(HANDOFF_MODELS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS)
 
-$(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb
-
-# Timing model session
+# One session a corner extracts the SPEF and writes the timing model. The SS
+# session also writes the abstract.
 define handoff_session
-	@echo "handoff: $(1)"
+	@echo "handoff: $(1) parasitics and model"
 	@mkdir -p $(HANDOFF_DIR)/run
 	@HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF=$(ECO_DIR)/eco.spef $(2) $(PNR_RUN) flow/handoff.tcl \
+	    HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_RULES=$(HANDOFF_RULES) $(2) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/run/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/run/$(1).log; exit 1; }
 endef
 
-HANDOFF_INPUTS  := $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef $(FUNC_SDC) flow/handoff.tcl flow/config.mk
+HANDOFF_INPUTS   := $(ECO_DIR)/eco.odb $(FUNC_SDC) flow/handoff.tcl flow/config.mk
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(HANDOFF_LEF) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS,HANDOFF_LEF=$(HANDOFF_LEF))
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(ECO_DIR)/eco.v
-$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(ECO_DIR)/eco.spef
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/$(DESIGN_TOP).gds
-$(HANDOFF_DIR)/func.sdc: $(FUNC_SDC)
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
+# The plain SDC of a mode and corner is written from the mode's constraints
+# on the corner's parasitics, then read back in a fresh session.
+define handoff_sdc
+	@echo "handoff: $(notdir $@)"
+	@mkdir -p $(HANDOFF_DIR)/run
+	@HANDOFF_CORNER=$(2) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_DB=$(ECO_DIR)/eco.odb \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef HANDOFF_MODE_SDC=$(1) HANDOFF_SDC=$@ \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/run/$(basename $(@F)).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/run/$(basename $(@F)).log; exit 1; }
+	@SDC_CHECK_FILE=$@ SDC_CHECK_LIB_FILES="$(HANDOFF_LIBS_$(2))" SDC_CHECK_DB=$(ECO_DIR)/eco.odb \
+	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF_DIR)/run/$(basename $(@F))_read.log 2>&1; status=$$?; \
+	    grep -A 20 "^sdc check:" $(HANDOFF_DIR)/run/$(basename $(@F))_read.log \
+	    || tail -n 20 $(HANDOFF_DIR)/run/$(basename $(@F))_read.log; exit $$status
+endef
 
-$(HANDOFF_COPIES):
+HANDOFF_SDC_INPUTS := $(ECO_DIR)/eco.odb flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+
+$(HANDOFF_DIR)/func_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(FUNC_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(FUNC_SDC),$*)
+
+$(HANDOFF_DIR)/shift_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(SHIFT_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(SHIFT_SDC),$*)
+
+$(HANDOFF_GDS): $(GDS_DIR)/$(DESIGN_TOP).gds
+$(HANDOFF_NETLIST): $(ECO_DIR)/eco.v
+
+$(HANDOFF_GDS) $(HANDOFF_NETLIST):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ---- hand-off checks --------------------------------------------------------
+
+# Each input can be replaced on the command line, to see a check fail on a
+# bad copy (HANDOFF_CHECK_LEF, HANDOFF_CHECK_MODEL_SS and so on).
+HANDOFF_CHECK_DIR     ?= $(HANDOFF_DIR)/check
+HANDOFF_CHECK_LEF     ?= $(HANDOFF_LEF)
+HANDOFF_CHECK_GDS     ?= $(HANDOFF_GDS)
+HANDOFF_CHECK_NETLIST ?= $(HANDOFF_NETLIST)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_CHECK_MODEL_$(corner) ?= $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib))
+
+# Largest difference of port slack allowed between a model and the flat
+# design, derived in the integration notes.
+HANDOFF_TOLERANCE_PS  := 12
+
+HANDOFF_CHECKS        := handoff-check-abstract handoff-check-models handoff-check-netlist
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+
+handoff-check:
+	@passed=0; failed=0; \
+	for step in $(HANDOFF_CHECKS); do \
+	    echo "handoff-check: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "handoff-check: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "handoff-check: $$step FAILED"; fi; \
+	done; \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-check-abstract: $(HANDOFF_CHECK_LEF) $(HANDOFF_CHECK_GDS) $(ECO_DIR)/eco.def
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_abstract.py --lef $(HANDOFF_CHECK_LEF) --def $(ECO_DIR)/eco.def \
+	    --gds $(HANDOFF_CHECK_GDS) --settings flow/settings.tcl --report $(HANDOFF_CHECK_DIR)/abstract.rpt
+
+# Per corner, the flat design is timed with the sign-off constraints and with
+# the hand-off SDC, and the model with the hand-off SDC alone.
+define port_slacks
+	PORT_VIEW=$(1) PORT_SLACKS=$(HANDOFF_CHECK_DIR)/$(2)_$(3).tsv PORT_LIB_FILES="$(HANDOFF_LIBS_$(3))" \
+	    PORT_DB=$(ECO_DIR)/eco.odb PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(3).spef \
+	    PORT_MODEL=$(HANDOFF_CHECK_MODEL_$(3)) PORT_NETLIST=$(HANDOFF_NETLIST) PORT_SDC=$(4) \
+	    $(PNR_RUN) scripts/port_slacks.tcl > $(HANDOFF_CHECK_DIR)/$(2)_$(3).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_CHECK_DIR)/$(2)_$(3).log; exit 1; }
+endef
+
+define model_corner
+	@echo "handoff-check-models: $(1)"
+	@$(call port_slacks,flat,flat_signoff,$(1),$(FUNC_SDC))
+	@$(call port_slacks,flat,flat_handoff,$(1),$(HANDOFF_DIR)/func_$(1).sdc)
+	@$(call port_slacks,model,model,$(1),$(HANDOFF_DIR)/func_$(1).sdc)
+
+endef
+
+handoff-check-models: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODEL_$(corner)) \
+                        $(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) $(HANDOFF_NETLIST)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach view,flat_signoff flat_handoff model,$(HANDOFF_CHECK_DIR)/$(view)_$(corner).tsv))
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call model_corner,$(corner)))
+	python3 scripts/check_models.py --corners $(HANDOFF_CHECK_CORNERS) --slacks $(HANDOFF_CHECK_DIR) \
+	    --sdc $(HANDOFF_DIR) --limits signoff/oruro_pgo.limits.toml --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --report $(HANDOFF_CHECK_DIR)/models.rpt
+
+handoff-check-netlist: $(HANDOFF_CHECK_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_CHECK_NETLIST) EQUIV_DIR=$(HANDOFF_CHECK_DIR)/equiv
 
 # ---- sign-off ---------------------------------------------------------------
 
