@@ -23,8 +23,11 @@ set_max_fanout $max_fanout [current_design]
 
 # An input that drives a logic gate, or an output that a logic gate drives,
 # gets a buffer of its own, so that the SoC side sees one known cell there.
-# Ports that meet a flop, a buffer or an inverter are left alone, and the
-# clock and scan ports are built elsewhere.
+# So does an output whose net also feeds the driver of another output, since
+# the timing model would otherwise carry its load into the other port's arcs
+# (m_axi_wstrb[0] feeds the buffers of bits 15 to 1). Other ports that meet a
+# flop, a buffer or an inverter are left alone, and the clock and scan ports
+# are built elsewhere.
 # The buffers are kept, since repair would otherwise remove them again.
 set block [ord::get_db_block]
 set port_buffers 0
@@ -34,13 +37,28 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(clk|ring_clk|scan_)} [$bterm getName]]} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set gates {}
+    set port_drivers 0
     foreach iterm [$net getITerms] {
+        if {!$input && [$iterm isInputSignal]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    foreach other [[$output getNet] getBTerms] {
+                        if {[$other getIoType] eq "OUTPUT"} { incr port_drivers }
+                    }
+                }
+            }
+        }
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {![regexp {^(BUF|INV|DFF|SDF|ICG)} $master]} { lappend gates $master }
     }
-    if {![llength $gates]} continue
-    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer]
+    if {![llength $gates] && !$port_drivers} continue
+    if {$input} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer]
+    } else {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] \
+            -buffer_name port_buffer]
+    }
     set_dont_touch $buffer
     incr port_buffers
 }
