@@ -63,7 +63,7 @@ reason = "each direction uses one ID and takes its responses in order, so the re
 # ---------------------------------------------------------------- implementation
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/flow/route/route.def"
+def   = "build/flow/eco/eco.def"
 gds   = "build/flow/gds/oruro_pgo.gds"
 
 # ---------------------------------------------------------------- coverage
