@@ -296,6 +296,54 @@ def mapfill_graph():
     return graph
 
 
+# ------------------------------------------------------------------ capacity --
+
+CAPACITY_POSES = model.MAX_POSES
+CAPACITY_ROW = 16
+CAPACITY_ENTRIES = STORE_BLOCKS - CAPACITY_POSES
+
+
+def fill_count(num_poses, pairs):
+    """Off-diagonal blocks of the factor after the host's reordering."""
+    order = minimum_degree_order(num_poses, pairs)
+    index = {old: new for new, old in enumerate(order)}
+    columns = factor_pattern(num_poses, [(index[i], index[j]) for i, j in pairs])
+    return sum(len(rows) for rows in columns)
+
+
+def capacity_graph():
+    # Rows of 16 poses swept back and forth. Every third neighbour in the row before closes a
+    # loop, then further neighbours are taken in order while the fill stays within the store,
+    # until the factor needs exactly the 1,020 slots.
+    waypoints = []
+    for row in range(CAPACITY_POSES // CAPACITY_ROW):
+        xs = range(CAPACITY_ROW) if row % 2 == 0 else reversed(range(CAPACITY_ROW))
+        waypoints += [(1.0 * x, 1.0 * row, 0.0) for x in xs]
+    graph = path_graph(43, waypoints)
+    chain(graph, CAPACITY_POSES)
+
+    neighbours = [(a, b) for a in range(CAPACITY_POSES) for b in range(a - 1)
+                  if math.dist(waypoints[a], waypoints[b]) == 1.0]
+    closures = neighbours[::3]
+    entries = fill_count(CAPACITY_POSES, graph.pairs() + closures)
+    for pair in neighbours:
+        if entries == CAPACITY_ENTRIES:
+            break
+        if pair in closures:
+            continue
+        more = fill_count(CAPACITY_POSES, graph.pairs() + closures + [pair])
+        if more <= CAPACITY_ENTRIES:
+            closures.append(pair)
+            entries = more
+    if entries != CAPACITY_ENTRIES:
+        raise RuntimeError("capacity graph fills %d blocks, the store holds %d" % (entries, CAPACITY_ENTRIES))
+
+    for a, b in closures:
+        graph.add_relative(a, b)
+    graph.add_prior(0)
+    return graph
+
+
 def fill_spare_entries(columns):
     """Adds zero blocks, spread evenly, until the map is full."""
     num_poses = len(columns)
@@ -427,6 +475,8 @@ def all_cases():
     cases.append(Case("mapfill", "Chain of %d poses with a prior. Zero blocks fill map words up to 1023, "
                       "and four of them share a slot with another zero block." % MAPFILL_POSES,
                       mapfill_graph(), 1, spare=fill_spare_entries))
+    cases.append(Case("capacity", "Rows of 16 poses swept back and forth with loop closures to the row "
+                      "before, 256 poses whose factor fills all 1,020 store slots.", capacity_graph(), 1))
     cases.append(Case("pivot_sweep", "One prior a pose. The factorization pivots and the update's s1 and s2 "
                       "meet every rsqrt seed entry, and s1 meets every divide seed entry.",
                       pivot_sweep_graph(), 1))

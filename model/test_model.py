@@ -12,7 +12,7 @@ import gen_cases
 import pgo_model as model
 
 CASES_DIR = gen_cases.CASES_DIR
-GOOD_CASES = ["small", "small2", "workload", "mapfill", "pivot_sweep", "rsqrt_sweep"]
+GOOD_CASES = ["small", "small2", "workload", "mapfill", "capacity", "pivot_sweep", "rsqrt_sweep"]
 ERROR_CASES = {
     "cfg_poses0": (model.ERR_CONFIG, 0),
     "cfg_poses257": (model.ERR_CONFIG, 0),
@@ -248,6 +248,18 @@ def test_mapfill_fills_map():
     ends = [model.diagonal_fields(case.map_words[j]) for j in range(case.num_poses)]
     assert sum(count for _, _, _, count in ends) == model.MAP_WORDS - case.num_poses
     assert max(pointer + count for _, _, pointer, count in ends) == model.MAP_WORDS
+
+
+def test_capacity_fills_store():
+    case = CaseFiles("capacity")
+    assert case.num_poses == model.MAX_POSES
+    places = []
+    for column in range(case.num_poses):
+        rows = [column] + [row for row, _, _ in model.column_entries(case.map_words, column)]
+        places += [model.locate(case.map_words, row, column) for row in rows]
+    assert len(places) == len(set(places)) == model.BANKS * model.SLOTS
+    for bank in range(model.BANKS):
+        assert sorted(slot for place_bank, slot in places if place_bank == bank) == list(range(model.SLOTS))
 
 
 def small_map():
