@@ -211,7 +211,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: test-model test-units bench mutants coverage cases
+.PHONY: test-model test-units bench mutants coverage cases full-job
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/
@@ -254,6 +254,11 @@ coverage:
 
 cases:
 	python3 model/gen_cases.py
+
+# The 256-pose job that fills all 1,020 store slots takes about two minutes of
+# simulation, so it runs with the sign-off and not in the bench or in CI.
+full-job:
+	bash tests/full_job/run.sh
 
 # ---- hand-off views -------------------------------------------------------
 
@@ -303,8 +308,9 @@ $(HANDOFF_COPIES):
 # The whole sign-off of the routed block, then the project's own checks of what
 # it does not measure: scan shift through every chain of the routed netlist,
 # the reset test, clock skew and insertion from the corner pin, the bus plan,
-# the floorplan targets and the bank latencies of the store testbench.
-SIGNOFF_OWN   := scan-shift-routed xprop clock-report bus-plan check-floorplan check-route store-latency
+# the floorplan targets, the bank latencies of the store testbench and the
+# full-capacity job.
+SIGNOFF_OWN   := scan-shift-routed xprop clock-report bus-plan check-floorplan check-route store-latency full-job
 
 .PHONY: signoff signoff-own scan-shift-routed store-latency
 

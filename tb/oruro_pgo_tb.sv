@@ -654,7 +654,8 @@ module oruro_pgo_tb;
     choose_bases();
     note($sformatf("run %s, seed %0d, clk %.3f ns", test_name, seed, period_ns));
     case (test_name)
-      "workload":         run_workload();
+      "workload":         run_workload("workload");
+      "capacity":         run_workload("capacity");
       "mapfill":          run_mapfill();
       "errors_axi":       run_errors_axi();
       "errors_config":    run_errors_config();

@@ -17,7 +17,8 @@
   endfunction
 
   // ================================================================== workload
-  task automatic run_workload();
+  // The capacity run is the same job on the 256-pose case that fills the store.
+  task automatic run_workload(input string fallback);
     logic [31:0] status;
     logic [31:0] updates;
     logic [31:0] update_cycles;
@@ -29,7 +30,7 @@
     reset_both();
     check_identity();
     traffic_on();
-    load_case(case_or("workload"));
+    load_case(case_or(fallback));
     if (case_lanes != 0 && case_lanes != lanes)
       fail($sformatf("case %s was made for %0d lanes, the design has %0d", case_name, case_lanes, lanes));
     place_case(case_poses, 1, case_iters == 0);
@@ -50,10 +51,10 @@
       fail("the workload job ended before its mid-job checks, so they proved nothing");
 
     wait_job_end(64'd4_000_000);
-    check_status(ERR_NONE, "workload");
+    check_status(ERR_NONE, case_name);
     if (dram.map_reads != 1)
       fail($sformatf("the map was read %0d times: a START while busy was not ignored", dram.map_reads));
-    compare_poses(1, "workload");
+    compare_poses(1, case_name);
 
     // counters against the ports
     csr_read(CSR_UPD_COUNT, updates);
