@@ -29,10 +29,12 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 06    B, station regions, read        clock tree      0.0        0.0        0.0
 07    A, fourth H-tree level          clock tree      0.0        0.0        0.0
 07    B, routed tree repair           ECO (undone)
+09    mutants, full-capacity job      RTL simulation
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
 why the first of them failed. The sign-off row gives the figures of the
 sign-off's own extraction and its DRC marker count, and the flow rows after
 R8 give the flow's extraction (check-route) where the run was routed. Runs 06
-and 07 were stopped early and changed nothing in the flow.
+and 07 were stopped early and changed nothing in the flow. Run 09 simulated
+the RTL only, so it has no layout figures.
