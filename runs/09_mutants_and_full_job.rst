@@ -3,9 +3,9 @@
    09_mutants_and_full_job.rst : mutant survivors and the full-capacity job
    ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 Run 09: mutant survivors and the full-capacity job
-=================================================
+==================================================
 
 The mutants check of the bench (``signoff run signoff/oruro_pgo.toml --only
 mutants -j 4``) caught 23 of the 30 mutants drawn over all modules against a
@@ -21,8 +21,7 @@ bar of 26, and 16 of the 20 drawn in control logic against a bar of 14.
 Survivors
 =========
 
-Each survivor was looked for at the ports before a test was written for it.
-The ten bench runs were repeated on the mutants run's own build with
+Each survivor was first sought at the ports. The ten bench runs were repeated on the mutants run's own build with
 ``+signoff_mutant=N``, and a copy of the testbench printed every top-level
 output at each change. The traces of the seven survivors were compared with
 the trace of the unmutated design. None differed in any run, also while idle,
@@ -46,8 +45,9 @@ Mutant  Place                Change                                          Tes
                              through reset                                   starts, before the first query
 17      pgo_rhs_mem.v:105    the RHS read station loads in every cycle       none: outside a read it loads the zero that
                                                                              it holds after reset anyway
-20      count of column 187  the count takes the adder's sum in every        none: column 187 starts later, with the same
-                             cycle                                           result (below)
+20      pgo_clock_gate.v:12  the gate of the column 187 count stays open,    none: column 187 starts later, with the same
+                             so the count takes the adder's sum in every     result (below)
+                             cycle
 29      pgo_fma_array.v:793  the upper right quadrant of the KM and M        none: for finite poses it writes zeros over
                              steps reaches the result                        zeros, and no later step of the edge reads
                                                                              those elements
