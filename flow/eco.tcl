@@ -26,40 +26,55 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 # The routed design's own extraction, as written by the routing stage.
 read_spef $::env(STAGE_SPEF)
 
-# ---- hold repair ----------------------------------------------------------
+# ---- repair ---------------------------------------------------------------
 
 remove_fillers
 
-# Every cell of the routed design is locked, so that legalisation moves only
-# the buffers that the repair adds.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
 
-# The margin covers the difference between this extraction and sign-off's at
-# the fast corner (5.4 ps on R9).
+# Slew misses left by the route stage's estimate are mended first.
+repair_design
+
+# Setup is mended by sizing alone, since new buffers would need room that the
+# hold repair needs more. Both margins cover the difference between the
+# extraction after the repair and this one (setup lost 15 ps on R13 from the
+# route stage's estimate), and hold also that to sign-off's at the fast
+# corner (5.4 ps on R9).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+
+proc changed_cell {inst before} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { return added }
+    lassign [dict get $before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} { return resized }
+    if {[list $x $y] ne [$inst getLocation]} { return moved }
+    return ""
+}
+
+# Unchanged cells are locked, so that legalisation moves only the cells that
+# the repairs added, resized or moved.
+foreach inst [$block getInsts] {
+    if {[changed_cell $inst $before] eq "" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
 
-# Nets of added or resized cells lose their wires and are routed again.
+# Nets of added, resized or moved cells lose their wires and are routed again.
 set changed_nets [dict create]
-set added 0
-set resized 0
+set changes [dict create added 0 resized 0 moved 0]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } else {
-        continue
-    }
+    set change [changed_cell $inst $before]
+    if {$change eq ""} continue
+    dict incr changes $change
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
@@ -68,7 +83,8 @@ foreach inst [$block getInsts] {
 dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: $added cells added, $resized resized, [dict size $changed_nets] nets to route again"
+puts "eco: [dict get $changes added] cells added, [dict get $changes resized] resized,\
+    [dict get $changes moved] moved, [dict size $changed_nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 

@@ -73,3 +73,4 @@ set hold_margin            10.0
 set route_layer_adjustment 0.25
 set route_hold_margin      20.0
 set eco_hold_margin        10.0
+set eco_setup_margin       10.0
