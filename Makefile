@@ -421,7 +421,7 @@ store-latency:
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_TOML) -j 4 || status=1; \
+	signoff run $(SIGNOFF_TOML) -j 8 || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
