@@ -921,17 +921,59 @@ excluded from hold checks.
 9.7 Power grid
 --------------
 
-Signals are routed on M2 to M7 and the clock on M4 to M7. The grid uses M1 and
-M2 rails, M8 and M9 straps of 1.2 um with a VDD and VSS pair every 10.8 um,
-and narrow M5 straps (0.12 um, a pair every 10.8 um, 2.2% of M5) that lift
-the rails to M8, because the grid cannot otherwise reach the rails between
-the macros. The M9 straps are the supply pins of the block. Over every macro,
-M5 straps of 0.12 um every 2 um (alternating VDD and VSS) cross the M4 supply
-bars of the macro and carry via stacks up to M8.
+Signals are routed on M2 to M7 and the clock on M4 to M7, so M8 and M9 carry
+only the grid. The grid is built from the layers in the following table. The
+M9 straps are the supply pins of the block.
 
-Static IR drop must stay within 3% a rail. The block is one flat level, so the
-whole 3% belongs to its own grid. The estimated macro power is
-39 x 3.0 + 3 x 1.8 + 4 x 1.2 = 127.2 mW, taken from abstract models.
+=====  =========  ===========  ==============================================
+Layer  Width      Pitch a net  Role
+=====  =========  ===========  ==============================================
+M1/M2  0.018 um   row          cell rails
+M5     0.12 um    10.8 um      lift the rails to M8 outside the macros
+M5     0.12 um    4.0 um       over each macro, crossing its M4 supply bars
+M8     0.544 um   5.4 um       horizontal straps
+M9     1.2 um     10.8 um      vertical straps and supply pins
+=====  =========  ===========  ==============================================
+
+The supply current follows from the sustained workload's power, 299.1 mW at
+0.7 V (whole sign-off run 05), which is 0.43 A a rail. The macros take 127.2 mW
+of it, estimated as 39 x 3.0 + 3 x 1.8 + 4 x 1.2 mW from the specification's
+figure a macro, and the cells the remaining 172 mW (0.25 A) in about
+79,000 um2 of rows outside the 58,300 um2 of macros. The budget is 3% of
+0.7 V, 21 mV a rail. The block is one flat level, so the whole 3% belongs to
+its own grid.
+
+Most of the drop lies between the M8 straps and the cell rails. With the kit's
+via resistances (11.8 ohm a V5 cut, 8.2 ohm a V6 or V7 cut), a stack from M5
+to M8 with four cut rows has about 7 ohm. The cell current of one net spread
+over its 2,350 or so crossings of M5 and M8 straps outside the macros gives
+about 0.1 mA and 0.7 mV a stack. A macro draws up to 4.3 mA through the stacks
+of its own M5 straps, about 60 stacks over an 84 um macro, so the macros set
+the worst point. Halving the cuts or the crossings doubles the stack drop,
+and the stacks must therefore keep every cut row.
+
+Two limits set the M8 strap. A stack as tall as the M8 strap leaves an M6 pad
+of that height, and M6 runs east-west, so the pad must stay within the M6
+width rule of 0.64 um. Straps of 1.2 um therefore broke the rule with stacks
+of full height (R8) and lost 80% of their cuts with stacks of two rows (R9,
+4.14% drop). Straps of 0.544 um at half the pitch keep the M8 metal of 1.2 um
+straps at 10.8 um, double the crossings and keep every cut row, and the grid
+stage fails on any M6 pad over 0.64 um. The cut counts of one net from M5 to
+M8 are given below.
+
+======  ==========================  ==============  ============
+Run     M8 straps                   Cuts a level    Drop VDD/VSS
+======  ==========================  ==============  ============
+R8      1.2 um at 10.8 um, full     19,854          2.61/2.13%
+R9      1.2 um at 10.8 um, 2 rows   3,626           4.14/4.10%
+R10     0.544 um at 5.4 um, full    17,885          1.15/1.49%
+======  ==========================  ==============  ============
+
+The drops are the sign-off's static analysis with the supplies ideal at the
+M9 pin shapes (run 05 for R8, the IR check alone for R9 and R10). The worst
+point of R10 lies at the block map SRAMs on the north edge of the centre
+(309.7, 243.4 um). The SRAM power is the specification's estimate, so the
+figures are estimates too.
 
 ================
 10. Verification
