@@ -164,7 +164,13 @@ PLAN_SPEF     ?= $(if $(filter $(ECO_DIR)/eco.odb,$(PLAN_DB)),$(wildcard $(ECO_D
 CLOCK_DB      ?= $(firstword $(wildcard $(ECO_DIR)/eco.odb $(CTS_DIR)/cts.odb) $(PLACE_DIR)/place.odb)
 CLOCK_SPEF    ?= $(if $(filter $(ECO_DIR)/eco.odb,$(CLOCK_DB)),$(wildcard $(ECO_DIR)/eco.spef))
 
-.PHONY: bus-plan clock-report cell-growth
+.PHONY: bus-plan clock-report cell-growth pin-table
+
+# The pin table of the integration notes, from the routed DEF.
+PIN_TABLE_RUN ?= R13
+
+pin-table: $(ECO_DIR)/eco.def scripts/pin_table.py
+	python3 scripts/pin_table.py $(ECO_DIR)/eco.def doc/pins.rst $(PIN_TABLE_RUN)
 
 # Routed cells by class against the synthesized count.
 cell-growth: $(ECO_DIR)/eco.odb $(SYNTH_DIR)/synth.v
