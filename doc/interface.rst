@@ -613,3 +613,63 @@ Item                           Effect in the model
                                too optimistic for hold.
 Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 =============================  ================================================
+
+8.5 Pins
+--------
+
+Every signal pin lies on the edge planned in section 1, as the table below
+gives it for the routed run R13. The exact shape of each pin is in the
+abstract view.
+
+.. include:: pins.rst
+
+8.6 Supplies
+------------
+
+VDD and VSS are the block's only supplies, at 0.7 V nominal. Their pins are
+the M9 straps of the grid, 1.2 um wide at a pitch of 10.8 um for each net and
+running the whole height of the die (49 VDD and 48 VSS straps). Below them, M8 straps of 0.544 um at 5.4 um a net run
+the whole width. The SoC grid must join the block on its M9 straps, over their
+full length where it can, since the block's analysis takes every M9 strap as
+an ideal supply along its whole length. The block routes no signal above M7,
+so M8 and M9 over the block carry only the grid.
+
+The 3% static IR drop of the specification belongs to the block's own grid,
+from its M9 pins to the cell rails (1.15% VDD and 1.49% VSS on the grid of
+R13, run 11). The drop of the SoC grid and its bumps down to the block's M9
+straps adds to it and is the SoC's to budget.
+
+8.7 Resets and the ring
+-----------------------
+
+Both resets are asynchronous active-low inputs, each synchronised in its own
+clock domain (section 6). ``rst_n`` must be asserted only together with the
+reset of the adjacent NoC router, because a core reset in the middle of a job
+leaves AXI bursts unfinished. It must be held for at least two ``clk`` cycles
+with ``clk`` running, and ``ring_rst_n`` for two ``ring_clk`` cycles. Either
+reset may be asserted alone, and the order of release is free. After ``rst_n``
+rises, node 9 answers requests with an error response until the core is ready,
+48 ``clk`` cycles at the least (section 5.3). On the ring, packets must be
+separated by at least one idle cycle (section 4.1). A second request to node 9
+while one is in service gets an error response, and a third is dropped (section
+7).
+
+8.8 Scan
+--------
+
+The block has 16 scan chains of muxed scan flops, stitched by placement. In
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
+(``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
+length inverts. The chains are listed below for R13.
+
+=======  ============  =========  ==============================
+Chain    Clock         Flops      Ports
+=======  ============  =========  ==============================
+0 to 11  ``clk``       2,007      ``scan_in[n]``, ``scan_out[n]``
+12 to 14 ``clk``       2,006      ``scan_in[n]``, ``scan_out[n]``
+15       ``ring_clk``  369        ``scan_in[15]``, ``scan_out[15]``
+=======  ============  =========  ==============================
+
+The clock gates pass the clock while ``scan_en`` is 1, and ``scan_en`` must be
+0 in ``func`` mode. The chains were shifted through in simulation of the
+routed netlist (``make scan-shift-routed``). No test patterns are delivered.

@@ -728,8 +728,11 @@ The chains are stitched by location after global placement and before timing
 repair, so repair buffers the long scan nets and builds the ``scan_en`` tree.
 The clock of every flop is traced from the two clock ports through buffers,
 inverters and clock gates. Chain 15 holds the ``ring_clk`` flops. The ``clk``
-flops are ordered in a serpentine over stripes of 4.32 um from south to north
-and cut into 15 runs of equal length, which form chains 0 to 14. A chain that
+flops are ordered in a serpentine over stripes of 4.32 um from south to north,
+taken in tiles of 21.6 um along each stripe. Within a tile the flops behind one
+clock gate follow each other, so that few scan hops join two gated trees and
+need a hold buffer. The order is cut into 15 runs of equal length, which form
+chains 0 to 14. A chain that
 would end on the first stage of a synchroniser swaps that flop with the
 nearest earlier one. Every scan flop inverts, so a chain of odd length returns
 the complement of its input. In ``shift`` mode ``scan_en`` is held at 1 and
