@@ -500,8 +500,8 @@ before the outline is frozen. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL (runs/10_handoff_views.rst). The figures of sections 8.2 to 8.4 come
-from the routed run R9.
+the RTL. The figures of sections 8.2 to 8.4 come from the routed run R13,
+whose views passed all three checks (run 12).
 
 =============================  ==================================================
 File                           Content
@@ -515,7 +515,7 @@ File                           Content
                                ``clk`` at the southwest corner), on M4 on the west
                                edge (19) and on M4 on the east edge (17). VDD and
                                VSS are pins on the M9 straps (49 and 48) and the
-                               M8 straps (25 and 24). M1 to M7 are obstructed over
+                               M8 straps (49 and 48). M1 to M7 are obstructed over
                                the whole outline.
 ``oruro_pgo_<corner>.lib``     Timing model of the ``func`` mode (section 8.4).
 ``oruro_pgo.v``                Routed netlist with the 16 scan chains, without
@@ -552,15 +552,15 @@ each file. They are the same in both modes.
 =======  =====================  =====================
 Corner   ``clk`` early, late    ``ring_clk`` early, late
 =======  =====================  =====================
-SS       381.1 ps, 439.5 ps     175.0 ps, 200.9 ps
-TT       295.6 ps, 336.3 ps     141.7 ps, 162.0 ps
-FF       248.9 ps, 283.5 ps     124.8 ps, 142.5 ps
+SS       404.9 ps, 466.6 ps     183.9 ps, 210.4 ps
+TT       315.3 ps, 357.5 ps     149.0 ps, 170.0 ps
+FF       266.0 ps, 302.2 ps     131.3 ps, 149.5 ps
 =======  =====================  =====================
 
 A number carries no reconvergence credit for the clock path that the port
 register shares with the reference register. With the netlist and the SPEF of
-its corner, the hand-off SDC therefore gives port slacks up to 26.2 ps (SS),
-31.4 ps (TT) and 18.8 ps (FF) below the block's sign-off, and never above it.
+its corner, the hand-off SDC therefore gives port slacks up to 37.5 ps (SS),
+22.5 ps (TT) and 25.2 ps (FF) below the block's sign-off, and never above it.
 The files keep the drivers, loads, derates and exceptions of the block's
 constraints, and the clocks are propagated.
 
@@ -587,9 +587,9 @@ net by its total capacitance, so the driving cell of an input sees the whole
 net at once, where the routed net hides part of it behind the wire resistance.
 The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
 ``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
-routed net at SS, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R9 the largest difference outside ``m_axi_wstrb`` is 9.3 ps at SS,
-9.2 ps at TT and 7.2 ps at FF.
+routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
+between table points. On R13 the largest difference is 7.1 ps at SS, 7.3 ps
+at TT and 6.7 ps at FF.
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -602,15 +602,8 @@ Item                           Effect in the model
 ``rst_n``, ``ring_rst_n``      The block bounds them by ``set_max_delay``
                                without clock latency, which a model cannot
                                carry. Their setup arcs count the clock latency
-                               and read 365 ps and 153 ps too optimistic at SS.
-``m_axi_wstrb[15:1]``          The ``m_axi_wstrb[0]`` port net also drives the
-                               output buffers of bits 15 to 1, so their delay
-                               depends on the load of bit 0. Their late arcs
-                               match about 92 fF there, the pin's capacitance
-                               limit, and read up to 232 ps (SS) too pessimistic
-                               for setup at the specified 5 fF. Their early arcs
-                               read up to 25 ps (SS), 16 ps (TT) and 7 ps (FF)
-                               too optimistic for hold.
+                               and read 365 ps and 153 ps too optimistic at SS
+                               on R9.
 Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 =============================  ================================================
 

@@ -30,6 +30,13 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 07    A, fourth H-tree level          clock tree      0.0        0.0        0.0
 07    B, routed tree repair           ECO (undone)
 09    mutants, full-capacity job      RTL simulation
+10    hand-off views of R9            hand-off
+11    R10, M8 straps 0.544 at 5.4 um  detailed route                        +6.0        0         0      21,483
+11    R11, scan order by whole gate   global route                                      6% die
+11    R12, scan order in tiles        detailed route  +50.4      0.0        +0.1        0         0      20,497
+11    R12 with the hold ECO           ECO             +50.4      0.0        +17.5       0         0      20,643
+11    R13, wstrb[0] port buffer       detailed route  -15.9      -0.07      -0.4        0         0      20,670
+11    R13 with the hold ECO           ECO             +5.9       0.0        +13.4       0         0      20,809
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
