@@ -122,3 +122,20 @@ extraction rules. The GDS holds the SRAMs as empty cells. The LEF was compared
 with the DEF and the GDS, but not read by another router. The GDS of R9 was
 given to make with ``-o``, since its script is newer in this checkout than the
 file. The views of the closing database are built again by ``make handoff``.
+
+Views of R13
+============
+
+R13 buffers ``m_axi_wstrb[0]`` with a port buffer of its own (run 11). Its
+views were built with ``make handoff`` (3 minutes 7 seconds) and all three
+checks passed (``make handoff-check``, 2 minutes 37 seconds, beside the
+whole sign-off run 12).
+
+.. code-block:: text
+
+   PASS outline       529.200 x 266.760 um in LEF, DEF and GDS
+   PASS supply pins   VDD and VSS on M8 (97 straps) and M9
+   PASS SS models    872 port slacks, 0 beyond 12 ps of the flat design (largest difference 7.1 ps)
+   PASS TT models    872 port slacks, 0 beyond 12 ps of the flat design (largest difference 7.3 ps)
+   PASS FF models    872 port slacks, 0 beyond 12 ps of the flat design (largest difference 6.7 ps)
+   handoff-check: 3 passed, 0 failed
