@@ -40,6 +40,22 @@ if {[info exists ::env(CLOCK_SUMMARY)]} {
             [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "ok"}]]
     }
 
+    # Insertion of the latest sink by part
+    say $report ""
+    say $report "Insertion of the latest sink by part, in ps, with the buffers between the tap and the gate and behind it"
+    set columns "%-6s %7s %7s %7s %7s %7s %7s %7s %s"
+    say $report [format $columns corner trunk H-tree tap-gate gate behind above behind sink]
+    foreach file $::env(CLOCK_SUMMARY) {
+        set channel [open $file]
+        set figures [read $channel]
+        close $channel
+        dict with figures {}
+        dict with parts {}
+        say $report [format $columns $corner $trunk $htree $tap_to_gate $gate $behind_gate \
+            [dict get $depth above_gate] [dict get $depth behind_gate] $latest]
+    }
+    say $report [format "clock gates %s, at most %s sinks behind one" $gates $gate_fanout]
+
     # SoC clock latency window by interface
     say $report ""
     say $report "SoC clock latency at which each interface still meets, from the worst setup and hold slack"
@@ -131,6 +147,104 @@ set insertion_max [tcl::mathfunc::max {*}$arrivals]
 set early_min     [tcl::mathfunc::min {*}$early]
 set late_max      [tcl::mathfunc::max {*}$late]
 
+# ---- insertion by part ----------------------------------------------------
+
+# The clock path of the latest sink is traced back to the port and split at
+# the hand-placed buffers and the clock gate. A sink behind no gate counts
+# its whole way from the tap as behind the gate.
+proc arrival_at {pin} {
+    expr {([$pin arrival rise min] + [$pin arrival rise max]) / 2 * 1e12}
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK clk}} { return $iterm }
+    }
+    error "clock report: no clock input on [$inst getName]"
+}
+
+set latest none
+set parts [dict create trunk - htree - tap_to_gate - gate - behind_gate -]
+set depth [dict create above_gate - behind_gate -]
+if {$propagated} {
+    set latest [lindex $sinks [lsearch -exact $arrivals $insertion_max]]
+    set sink_time [arrival_at $latest]
+    set iterm [sta::sta_to_db_pin $latest]
+    set parts [dict create trunk 0.0 htree 0.0 tap_to_gate 0.0 gate 0.0 behind_gate 0.0]
+    set marks [dict create]
+    set depth [dict create above_gate 0 behind_gate 0]
+    set gated 0
+    while 1 {
+        set driver {}
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set input [clock_input $inst]
+        if {[string match ICG* $master]} {
+            set gated 1
+            dict set marks gate_out [arrival_at [sta::db_to_sta_pin $driver]]
+            dict set marks gate_in  [arrival_at [sta::db_to_sta_pin $input]]
+        } elseif {[string match clk_tap_* $name]} {
+            dict set marks tap [arrival_at [sta::db_to_sta_pin $driver]]
+        } elseif {[string match clk_branch_* $name]} {
+            dict set marks centre [arrival_at [sta::db_to_sta_pin $input]]
+        } elseif {![string match clk_trunk* $name] && ![string match clk_root* $name]} {
+            dict incr depth [expr {$gated ? "above_gate" : "behind_gate"}]
+        }
+        set iterm $input
+    }
+    if {![dict exists $marks tap] || ![dict exists $marks centre]} {
+        error "clock report: the clock path of [get_full_name $latest] passes no tap or branch buffer"
+    }
+    set tap_time [dict get $marks tap]
+    set centre_time [dict get $marks centre]
+    dict set parts trunk [expr {$centre_time}]
+    dict set parts htree [expr {$tap_time - $centre_time}]
+    if {$gated} {
+        dict set parts tap_to_gate [expr {[dict get $marks gate_in] - $tap_time}]
+        dict set parts gate        [expr {[dict get $marks gate_out] - [dict get $marks gate_in]}]
+        dict set parts behind_gate [expr {$sink_time - [dict get $marks gate_out]}]
+    } else {
+        dict set parts behind_gate [expr {$sink_time - $tap_time}]
+    }
+    set parts [dict map {key value} $parts { format %.1f $value }]
+    set latest [get_full_name $latest]
+}
+
+# Gates on the clock and the sinks of the largest one
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set gates 0
+set gate_fanout_max 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set count 0
+    set pending [list [[output_of $inst] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set load_inst [$load getInst]
+            if {[string match BUF* [[$load_inst getMaster] getName]]} {
+                lappend pending [[output_of $load_inst] getNet]
+            } else {
+                incr count
+            }
+        }
+    }
+    set gate_fanout_max [expr {max($gate_fanout_max, $count)}]
+}
+
 # ---- SoC clock latency window ----------------------------------------------
 
 # The port budgets count from the mean clock arrival at the registers, so the
@@ -199,7 +313,12 @@ set figures [dict create \
     slvt_cells    $slvt_cells \
     slvt_pct      [format %.2f [expr {100.0 * $slvt_cells / $cells}]] \
     mean_arrival  [format %.1f $mean_arrival] \
-    windows       $windows]
+    windows       $windows \
+    latest        $latest \
+    parts         $parts \
+    depth         $depth \
+    gates         $gates \
+    gate_fanout   $gate_fanout_max]
 set channel [open $::env(CLOCK_FIGURES) w]
 dict for {key value} $figures { puts $channel [list $key $value] }
 close $channel
