@@ -21,7 +21,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 set_max_fanout $max_fanout [current_design]
 
 # The trunk and the H-tree run on M6 and M7, so the clock estimate takes their values.
-set_wire_rc -clock -layers $clock_estimate_layers
+set_wire_rc -clock -layers $clock_trunk_layers
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -142,82 +142,6 @@ set wide_nets [dict keys $wide_nets]
 create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $wide_nets { assign_ndr -ndr clock_wide -net $net }
 
-# ---- clock gate clones ----------------------------------------------------
-
-# A clock gate drives at most clock_gate_cluster registers within a box of
-# clock_gate_span on each side. The registers of a larger gate are split at
-# the median of the longer side of their box, in proportion to the number of
-# parts, until every part fits. The gate keeps the first part and each
-# further part gets a copy of the gate at its centre, on the same clock,
-# enable and scan enable, so that no gated net spans the band.
-proc split_by_location {loads limit span} {
-    set count  [llength $loads]
-    set points [lmap load $loads { list $load {*}[iterm_location $load] }]
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= $limit && max($width, $height) <= $span} { return [list $loads] }
-    set axis   [expr {$width >= $height ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
-    set parts  [expr {max(2, int(ceil(double($count) / $limit)))}]
-    set first  [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
-                   [split_by_location [lrange $sorted $first end] $limit $span]]
-}
-
-proc centre_of {loads} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-        lassign [iterm_location $load] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]]
-}
-
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-set clone_count 0
-foreach gate $gates {
-    $gate swapMaster $gate_master
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    set clusters [split_by_location $loads $clock_gate_cluster [expr {$clock_gate_span * $dbu}]]
-    $gate setLocation {*}[centre_of [lindex $clusters 0]]
-    set index 0
-    foreach cluster [lrange $clusters 1 end] {
-        incr index
-        set name "[$gate getName]_clone$index"
-        set clone [odb::dbInst_create $block $gate_master $name]
-        foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set clone_net [odb::dbNet_create $block $name]
-        [$clone findITerm GCLK] connect $clone_net
-        foreach load $cluster {
-            $load disconnect
-            $load connect $clone_net
-        }
-        $clone setLocation {*}[centre_of $cluster]
-        $clone setPlacementStatus PLACED
-        incr clone_count
-    }
-}
-puts "cts: [llength $gates] clock gates, $clone_count clones"
-
-# Every gate drives its cluster on its own net, so the builder treats the
-# gates as sinks and builds nothing behind them.
-set gate_pins {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $gate_master} { lappend gate_pins [sta::db_to_sta_pin [$inst findITerm GCLK]] }
-}
-
 # ---- ring clock -----------------------------------------------------------
 
 # ring_clk reaches only the ring node. A buffer at the centre of the node's
@@ -240,10 +164,6 @@ place_buffer $clock_root_cell [list -net [$ring_net getName]] \
 detailed_placement
 foreach inst [concat $trunk_buffers $tap_buffers] { set_dont_touch $inst }
 foreach net $wide_nets { set_dont_touch $net }
-foreach pin $gate_pins {
-    set_dont_touch [get_cells -of_objects $pin]
-    set_dont_touch [get_nets -of_objects $pin]
-}
 
 # ---- leaf trees -----------------------------------------------------------
 

@@ -4,7 +4,6 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
-source $::env(PNR_HOOKS)
 set out_dir $::env(STAGE_DIR)
 
 # ---- design ---------------------------------------------------------------
@@ -22,36 +21,11 @@ set_propagated_clock [all_clocks]
 # slew of its tree.
 unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers $clock_estimate_layers
+set_wire_rc -clock -layers $clock_trunk_layers
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 set_max_fanout $max_fanout [current_design]
-
-# ---- clock net layers -----------------------------------------------------
-
-# The layer range of set_routing_layers -clock binds only the nets that reach
-# no register, so the nets below the taps would otherwise take any signal
-# layer, mostly M2 and M3, while the tree was balanced with the wire values of
-# clock_estimate_layers. Every clock net below the taps is held to those layers.
-set block [ord::get_db_block]
-set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
-set tree_nets {}
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        lappend tree_nets [get_nets -of_objects [sta::db_to_sta_pin [lindex [$net getITerms] 0]]]
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match SDF* [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-    }
-}
-route_clock_nets $clock_estimate_layers $tree_nets
-puts "route: [llength $tree_nets] clock nets on [join $clock_estimate_layers -]"
 
 # ---- global route ---------------------------------------------------------
 

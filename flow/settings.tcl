@@ -62,10 +62,6 @@ set clock_root_cell        BUFx24_ASAP7_75t_SL
 set clock_trunk_cell       BUFx16f_ASAP7_75t_SL
 set clock_tree_cells       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_trunk_layers     {M6 M7}
-set clock_estimate_layers  {M6 M7}
-set clock_gate_cell        ICGx4_ASAP7_75t_SL
-set clock_gate_cluster     24
-set clock_gate_span        20.0
 set clock_trunk_step       125.0
 set clock_root_offset      20.0
 set clock_max_skew         20.0
