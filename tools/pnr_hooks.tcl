@@ -7,8 +7,3 @@
 proc build_clock_tree {args} {
     clock_tree_synthesis {*}$args -max_skew $::clock_max_skew -max_slew $::clock_max_slew
 }
-
-# Clock nets are held to one layer range by the router's own per-net setting.
-proc route_clock_nets {layers nets} {
-    set_net_routing -layers [join $layers -] $nets
-}
