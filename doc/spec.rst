@@ -889,24 +889,37 @@ The hand-placed buffers and the nets from the pin to the taps are kept as
 placed, and timing repair does not size any cell of the clock network. The
 nets from the pin to the taps are routed on M6 and M7 with a wide rule of
 0.16 um width and 0.072 um spacing, because the kit's width table for these
-layers (0.032, 0.16 and 0.288 um) has no double width. The flow's clock wire
-RC is set to the M6 and M7 values. The
-insertion delay from the corner pin is budgeted as follows.
+layers (0.032, 0.16 and 0.288 um) has no double width. The builder's nets
+that reach no register also take M6 and M7. The nets at the registers may
+take any signal layer, and in R10 44% of their length lies on M2 and M3.
+The builder placed the same tree whether the flow gave it the clock wire
+values of M4 and M5 or those of M6 and M7 (run 08).
 
-==============================  ========
-Part                            ps
-==============================  ========
-Port driver                     50
-Trunk, corner to centre         110
-Branches to the quadrants       100
-Gate and leaf                   75
-Margin                          45
-Total (specification's limit)   380
-==============================  ========
+The insertion delay from the corner pin is budgeted by part of the clock
+path as follows. The measured column is the routed run R10 at SS, split along
+the path of its latest register (``make clock-report``). The routing row is
+the change of the latest arrival from the tree stage to the routed layout.
 
-Skew must stay within 60 ps with the SRAM clock pins included. Note that the
-75 ps of the gate and leaf part must cover 462 clock gates, with up to 676
-flops behind one gate.
+==========================================  ========  ==========================
+Part                                        Budget    Measured, R10 at SS
+==========================================  ========  ==========================
+Port driver and trunk, pin to centre        165       161.2
+H-tree, centre to tap output                55        50.4
+Tap output to clock gate                    75        139.2 (3 buffers)
+Clock gate                                  25        25.0
+Behind the gate                             40        70.7 (2 buffers)
+Routing over the tree-stage estimate        20        2.6 (within the above)
+Total (specification's limit)               380       446.6
+==========================================  ========  ==========================
+
+The trunk, the H-tree and the gate meet their parts. Between the tap and the
+register the latest path takes 234.9 ps against 140, through five buffers of
+35 to 46 ps each on average at SS, wire included. The budget leaves room for
+two buffer levels between the tap and the gate and none behind it. The
+tree-stage estimate is close at the latest register, but routing moves the
+earliest registers about 35 ps earlier, so skew grows from 29.6 ps at the
+tree stage to 67.0 ps. Skew must stay within 60 ps with the SRAM clock pins
+included.
 
 ``ring_clk`` drives only the ring node, which is placed beside the CSR file
 near the middle of the band. One ``BUFx24`` at the centroid of its 369 flops
