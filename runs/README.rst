@@ -29,10 +29,15 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 06    B, station regions, read        clock tree      0.0        0.0        0.0
 07    A, fourth H-tree level          clock tree      0.0        0.0        0.0
 07    B, routed tree repair           ECO (undone)
+08    A, builder's gate copies        detailed route  0.0        0.0        +3.2        0         0      21,673
+08    B3, clock gate clones           detailed route  0.0        0.0        +8.4        0         0      21,799
+08    C1, clock nets on M6 and M7     detailed route  0.0        0.0        +3.6        0         0      21,536
+08    C2, clock nets on M4 and M5     detailed route  0.0        0.0        -4.2        0         0      21,703
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
 why the first of them failed. The sign-off row gives the figures of the
 sign-off's own extraction and its DRC marker count, and the flow rows after
-R8 give the flow's extraction (check-route) where the run was routed. Runs 06
-and 07 were stopped early and changed nothing in the flow.
+R8 give the flow's extraction (check-route) where the run was routed, except
+run 08, whose rows give the route stage's own reports. Runs 06 to 08 changed
+nothing in the flow.
