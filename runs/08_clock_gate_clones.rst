@@ -172,5 +172,5 @@ against 140.
 
 Not checked: the routed scan shift of the clones was not run, since none was
 adopted. The tree-stage figures of C2 were not taken. The sign-off's clock and
-slack checks were started on the routed B3 layout and had not ended when
-this record was written.
+slack checks were started on the routed B3 layout and stopped after 41
+minutes, before they gave a verdict.
