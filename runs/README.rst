@@ -29,6 +29,10 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 06    B, station regions, read        clock tree      0.0        0.0        0.0
 07    A, fourth H-tree level          clock tree      0.0        0.0        0.0
 07    B, routed tree repair           ECO (undone)
+08    A, builder's gate copies        detailed route  0.0        0.0        +3.2        0         0      21,673
+08    B3, clock gate clones           detailed route  0.0        0.0        +8.4        0         0      21,799
+08    C1, clock nets on M6 and M7     detailed route  0.0        0.0        +3.6        0         0      21,536
+08    C2, clock nets on M4 and M5     detailed route  0.0        0.0        -4.2        0         0      21,703
 09    mutants, full-capacity job      RTL simulation
 10    hand-off views of R9            hand-off
 11    R10, M8 straps 0.544 at 5.4 um  detailed route                        +6.0        0         0      21,483
@@ -42,6 +46,8 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 Run 04 holds the tree structures that were tried before these two routes, and
 why the first of them failed. The sign-off row gives the figures of the
 sign-off's own extraction and its DRC marker count, and the flow rows after
-R8 give the flow's extraction (check-route) where the run was routed. Runs 06
-and 07 were stopped early and changed nothing in the flow. Run 09 simulated
-the RTL only, so it has no layout figures.
+R8 give the flow's extraction (check-route) where the run was routed, except
+run 08, whose rows give the route stage's own reports, and the R11 to R13
+rows of the routing stage, which give that stage's summary. Runs 06 to 08
+changed nothing in the flow. Run 09 simulated the RTL only, so it has no
+layout figures.
