@@ -478,22 +478,22 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R8, which prints the range for each interface.
+on the routed run R13, which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
 =======  ===========  ===============  ===============  ===================================
-SS       425.3        351.9            468.7            AXI input hold, AXI input setup
-TT       329.6        278.3            351.0            AXI input hold, AXI output hold
-FF       279.5        260.0            309.3            AXI input hold, AXI output hold
+SS       435.8        365.4            486.8            AXI input hold, AXI output hold
+TT       336.4        293.9            383.6            AXI input hold, interrupt hold
+FF       284.1        273.8            314.9            AXI input hold, AXI output hold
 =======  ===========  ===============  ===============  ===================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
-interface fails: AXI inputs miss hold by about 260 ps at FF, and the
-interrupt outputs miss setup by about 217 ps at SS. The SoC clock tree must
-reach the router within the window at every corner. The figures move with
-every change of the block's clock tree and must be agreed with the SoC owner
-before the outline is frozen. They have not been agreed yet.
+interface fails: AXI inputs miss hold by about 274 ps at FF, and the
+interrupt outputs miss setup by about 228 ps at SS (R13). The SoC clock tree
+must reach the router within the window at every corner. The figures move
+with every change of the block's clock tree and must be agreed with the SoC
+owner. They have not been agreed yet.
 
 8.2 Hand-off views
 ------------------
