@@ -899,21 +899,23 @@ The builder placed the same tree whether the flow gave it the clock wire
 values of M4 and M5 or those of M6 and M7 (run 08).
 
 The insertion delay from the corner pin is budgeted by part of the clock
-path as follows. The measured column is the routed run R10 at SS, split along
-the path of its latest register (``make clock-report``). The routing row is
-the change of the latest arrival from the tree stage to the routed layout.
+path as follows. The measured columns are the routed runs R10 and R13 at SS,
+each split along the path of its latest register (``make clock-report``).
+The routing row is the change of the latest arrival from the tree stage to
+the routed layout.
 
-==========================================  ========  ==========================
-Part                                        Budget    Measured, R10 at SS
-==========================================  ========  ==========================
-Port driver and trunk, pin to centre        165       161.2
-H-tree, centre to tap output                55        50.4
-Tap output to clock gate                    75        139.2 (3 buffers)
-Clock gate                                  25        25.0
-Behind the gate                             40        70.7 (2 buffers)
-Routing over the tree-stage estimate        20        2.6 (within the above)
-Total (specification's limit)               380       446.6
-==========================================  ========  ==========================
+==========================================  ========  ====================  ====================
+Part                                        Budget    R10 at SS             R13 at SS
+==========================================  ========  ====================  ====================
+Port driver and trunk, pin to centre        165       161.2                 162.3
+H-tree, centre to tap output                55        50.4                  51.6
+Tap output to clock gate                    75        139.2 (3 buffers)     148.7 (3 buffers)
+Clock gate                                  25        25.0                  37.9
+Behind the gate                             40        70.7 (2 buffers)      82.0 (2 buffers)
+Routing over the tree-stage estimate        20        2.6 (within the       (within the above)
+                                                      above)
+Total (specification's limit)               380       446.6                 482.6
+==========================================  ========  ====================  ====================
 
 The trunk, the H-tree and the gate meet their parts. Between the tap and the
 register the latest path takes 234.9 ps against 140, through five buffers of
