@@ -1038,6 +1038,12 @@ Run                   Content
                       ring until a response is held
 ====================  ======================================================
 
+One more run fills the block and stays outside the ten, since it takes about
+two minutes of simulation. ``capacity`` (``make full-job``) solves 256 poses
+and 345 edges whose factor needs exactly 1,020 blocks, 85 in every bank, and
+checks the poses bit for bit against the model. It runs with SRAM models that
+write only the bits of a word that the write enables, as the macros do.
+
 Unit testbenches count L_RD and L_WB for every bank, pose memory and RHS
 memory, run the fma lane and the pivot unit against vectors of the model, and
 exercise the AXI manager and the ring node on their own.
