@@ -90,7 +90,7 @@ $(SCAN_DIR)/scan.odb: $(SCAN_DIR)/inputs.sha
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/scan.odb FORCE
-	$(call stamp,$(SCAN_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl flow/stitch.tcl flow/settings.tcl flow/config.mk)
+	$(call stamp,$(SCAN_DIR)/scan.odb $(FUNC_SDC) $(BUS_PLAN) flow/place.tcl flow/stitch.tcl flow/settings.tcl flow/config.mk)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,place,STAGE_DIR=$(@D) STAGE_INPUT=$(SCAN_DIR)/scan.odb $(PNR_RUN) flow/place.tcl)

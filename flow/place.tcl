@@ -64,6 +64,82 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers ports buffered"
 
+# ---- bank stations --------------------------------------------------------
+
+# The bank stations of every bus are held in a region along the
+# bank's inner edge during global placement, because the placer otherwise
+# draws them toward the centre, where their loads are. The clock gate of each
+# station's registers joins them. The regions are removed again before
+# legalisation, since the legaliser keeps every other cell out of them, and
+# the clock and repair buffers of the stations then stood outside.
+set plan [open flow/bus_plan.csv]
+set header {}
+set station_cells {}
+while {[gets $plan line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![llength $header]} {
+        set header [split $line ,]
+        continue
+    }
+    set row {}
+    foreach key $header value [split $line ,] { dict set row $key $value }
+    foreach end {from to} {
+        if {[dict get $row ${end}_station] ni {bank_command bank_read}} continue
+        foreach cell [get_cells -quiet [dict get $row ${end}_instance_pattern]] {
+            dict set station_cells [dict get $row bank] [get_full_name $cell] 1
+        }
+    }
+}
+close $plan
+
+set station_cell_count 0
+set station_groups {}
+dict for {bank names} $station_cells {
+    set members {}
+    foreach name [dict keys $names] {
+        set inst [$block findInst $name]
+        dict set members $name $inst
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+                dict set members [$driver getName] $driver
+            }
+        }
+    }
+
+    # Region box from the bank's macros
+    set macros [get_cells "u_store.g_*\[$bank\].u_bank.g_macro*"]
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach macro $macros {
+        set box [[sta::sta_to_db_inst $macro] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set depth [expr {round($station_depth * [$block getDbUnitsPerMicron])}]
+    if {$bank < 6} {
+        set y1 $y0
+        set y0 [expr {$y1 - $depth}]
+    } else {
+        set y0 $y1
+        set y1 [expr {$y0 + $depth}]
+    }
+
+    set region [odb::dbRegion_create $block bank_station_$bank]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region bank_station_$bank]
+    foreach inst [dict values $members] { $group addInst $inst }
+    lappend station_groups $group $region
+    incr station_cell_count [dict size $members]
+}
+puts "place: $station_cell_count station cells in [dict size $station_cells] bank regions"
+
 # ---- global placement -----------------------------------------------------
 
 foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
@@ -71,6 +147,11 @@ foreach tie_pin [get_lib_pins {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] {
 }
 
 global_placement -timing_driven -density $place_density -skip_io
+
+foreach {group region} $station_groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # ---- scan chains ----------------------------------------------------------
 
