@@ -66,12 +66,12 @@ puts "place: $port_buffers ports buffered"
 
 # ---- bank stations --------------------------------------------------------
 
-# The bank stations of every bus are held in a region along the
-# bank's inner edge during global placement, because the placer otherwise
-# draws them toward the centre, where their loads are. The clock gate of each
-# station's registers joins them. The regions are removed again before
-# legalisation, since the legaliser keeps every other cell out of them, and
-# the clock and repair buffers of the stations then stood outside.
+# The bank stations of every bus are held in a region along the bank's inner
+# edge during global placement, because the placer otherwise draws them toward
+# the centre, where their loads are. The clock gate of each station's
+# registers joins them. The regions are removed again before legalisation,
+# since the legaliser keeps every other cell out of them, and the clock and
+# repair buffers of the stations then stood outside.
 set plan [open flow/bus_plan.csv]
 set header {}
 set station_cells {}
@@ -85,9 +85,11 @@ while {[gets $plan line] >= 0} {
     foreach key $header value [split $line ,] { dict set row $key $value }
     foreach end {from to} {
         if {[dict get $row ${end}_station] ni {bank_command bank_read}} continue
-        foreach cell [get_cells -quiet [dict get $row ${end}_instance_pattern]] {
-            dict set station_cells [dict get $row bank] [get_full_name $cell] 1
+        set cells [get_cells -quiet [dict get $row ${end}_instance_pattern]]
+        if {![llength $cells]} {
+            error "place: no instance matches the [dict get $row ${end}_station] station of bank [dict get $row bank]"
         }
+        foreach cell $cells { dict set station_cells [dict get $row bank] [get_full_name $cell] 1 }
     }
 }
 close $plan
