@@ -128,6 +128,13 @@ A placed station must meet one of two rules. A bank station lies with its
 centroid within 50 um (Manhattan distance) of its bank's macros. A centre
 station lies with its centroid inside the centre region.
 
+The flow places the bank stations by this plan. Before global placement it
+finds the instances of every ``bank_command`` and ``bank_read`` station in the
+table of section 4.3, adds the clock gates of their registers, and holds each
+bank's group in a region as wide as the bank's macros and 30 um deep from the
+band edge. The regions are removed before legalisation, so that clock and
+repair buffers can stand among the station registers.
+
 ===========
 4. Segments
 ===========
@@ -243,38 +250,32 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The routed design of RTL snapshot 05b34cb65980 was checked with its
-extracted parasitics (SPEF) and propagated clocks. The outcome by segment is
-listed below. Repeaters are the buffers and inverters on the worst path of
-each segment after routing.
+The routed design of run 13 (RTL snapshot 05b34cb65980) was checked with its
+extracted parasitics (SPEF) and propagated clocks, and all 91 segments pass.
+The outcome by segment is listed below. Repeaters are the buffers and
+inverters on the worst path of each segment after routing.
 
 ========================================  =====  =====  ===========  ==========  ===========
 Segment                                   Rows   Pass   Worst slack  Repeaters   Longest
                                                         (ps)         found       (um)
 ========================================  =====  =====  ===========  ==========  ===========
-Command, issue to bank command            12     9      161.0        2 to 5      229
-Command, row write to bank command        12     9      137.5        1 to 5      213
-Command, bank command to SRAM             12     9      317.8        1 to 5      141
-Read data, SRAM to bank read              12     5      169.7        1 to 4      188
-Read data, bank read to centre            12     5      155.4        3 to 6      164
-Read data, centre to operand              1      1      117.4        3           35
-Write data, result to centre write        1      1      396.3        2           3
-Command, result to centre write           1      1      338.3        3           4
-Write data, centre write to row write     2      2      462.3        1           31
-Command, centre write to row write        2      2      316.2        1           14
-Write data, row write to bank command     12     12     157.1        3 to 6      275
-Write data, bank command to SRAM          12     12     251.9        1 to 5      76
-Total                                     91     68
+Command, issue to bank command            12     12     125.2        3 to 5      279
+Command, row write to bank command        12     12     118.1        2 to 5      272
+Command, bank command to SRAM             12     12     210.1        2 to 4      96
+Read data, SRAM to bank read              12     12     199.2        0 to 2      82
+Read data, bank read to centre            12     12     16.5         3 to 8      264
+Read data, centre to operand              1      1      76.8         1           58
+Write data, result to centre write        1      1      222.3        3           32
+Command, result to centre write           1      1      429.1        1           3
+Write data, centre write to row write     2      2      400.4        1           34
+Command, centre write to row write        2      2      304.6        1           13
+Write data, row write to bank command     12     12     39.7         5 to 9      304
+Write data, bank command to SRAM          12     12     293.7        1 to 5      62
+Total                                     91     91
 ========================================  =====  =====  ===========  ==========  ===========
 
-Every segment has positive slack. The 23 failing rows are placement misses:
-
-* The read stations of banks 0, 1, 4, 5, 6, 10 and 11 lie 71 to 154 um from
-  their banks. The placer puts them toward the centre, where their outputs
-  go. Their segments from the SRAM are then 132 to 188 um long, over the
-  110 um limit.
-* The command registers (ce, we, address and the command clock gate) of the
-  corner banks 0, 5 and 11 lie 57 to 72 um from their banks.
-
-The worst paths of the 48 long segments run mostly on M6. M6 is among the
-two layers with the most wire on 35 of them and M4 on 26.
+The read station to centre register segments, which now run from the bank
+edge through the OR chain of the row, have the least slack (16.5 ps on
+bank 4). The worst paths of the 48 long segments run
+mostly on M6. M6 is among the two layers with the most wire on 45 of them and
+M4 on 18.

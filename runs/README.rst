@@ -41,6 +41,10 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 11    R12 with the hold ECO           ECO             +50.4      0.0        +17.5       0         0      20,643
 11    R13, wstrb[0] port buffer       detailed route  -15.9      -0.07      -0.4        0         0      20,670
 11    R13 with the hold ECO           ECO             +5.9       0.0        +13.4       0         0      20,809
+13    A, station regions kept         clock tree      0.0        0.0        0.0
+13    B, regions for global place     clock tree      0.0        0.0        0.0
+13    C, B with write data stations   detailed route  -16.9      -0.05      0.0         0         0      20,475
+13    C with the hold ECO             ECO             +11.5      0.0        +16.1       0         0      20,562
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -48,6 +52,7 @@ why the first of them failed. The sign-off row gives the figures of the
 sign-off's own extraction and its DRC marker count, and the flow rows after
 R8 give the flow's extraction (check-route) where the run was routed, except
 run 08, whose rows give the route stage's own reports, and the R11 to R13
-rows of the routing stage, which give that stage's summary. Runs 06 to 08
-changed nothing in the flow. Run 09 simulated the RTL only, so it has no
-layout figures.
+rows of the routing stage, which give that stage's summary. The run 13 rows
+follow the R13 rows, and the area of its ECO row is the stage summary's. Runs
+06 to 08 changed nothing in the flow, and run 13 C is the flow's placement.
+Run 09 simulated the RTL only, so it has no layout figures.
