@@ -60,6 +60,7 @@ C. As B, with the write data station of each bank (``command_wdata`` and its
 
 The bus plan figures are from ``make bus-plan``: at placement and at the tree
 stage with the global routing estimate, routed with the SPEF of the ECO stage.
+The routed R13 figures are those of its own check.
 Clock figures are from ``make clock-report`` (tree stage with the placement
 estimate, routed with the SPEF). Setup at SS and hold at FF are the stage
 summary at the tree stage and ``make check-route`` on the routed design.
@@ -73,25 +74,26 @@ Segments passing, routed            68                                  91
 Stations beyond reach, placement    10          0           0           0
 Stations beyond reach, routed       10                                  0
 Worst segment slack, tree (ps)      -124.2      -162.4      -210.7      -352.1
-Worst segment slack, routed (ps)    +117.4                              +16.5
+Worst segment slack, routed (ps)    +103.7                              +16.5
 Tree insertion SS (ps)              460.5       468.1       419.1       423.0
 Tree skew SS (ps)                   27.1        77.9        32.6        26.6
 Tree skew TT / FF (ps)              27.1/37.2   74.6/72.7   33.4/38.2   26.4/30.2
 Tree setup SS / hold FF (ps)        0.0/0.0     0.0/0.0     0.0/0.0     0.0/0.0
 Routed insertion SS (ps)            482.6                               439.3
-Routed skew SS / TT / FF (ps)       75.9/60.1/                          54.2/51.5/
-                                    52.9                                51.4
+Routed skew SS (ps)                 75.9                                54.2
+Routed skew TT / FF (ps)            60.1/52.9                           51.5/51.4
 Routed setup SS / hold FF (ps)      +5.9/+13.4                          +11.5/+16.1
 Router DRC markers                  0                                   0
 Max slew misses, ECO stage          1                                   4
 Cells, ECO stage                    130,353                             129,337
 ==================================  ==========  ==========  ==========  ==========
 
-Before the tree every failing row of A to C fails on slack alone. That slack
-is the global routing estimate with the bus ends at the bank edges. The route
-stage repaired it at global route, and after detailed routing the worst
-segment (bank 4, read station to centre register) keeps 16.5 ps. The segments
-of the read data from the SRAM to the read station are now 67 to 82 um long
+At placement and at the tree stage every failing row of A to C fails on
+slack alone, in the global routing estimate. The route stage's summary after
+its repairs at global route still read -195.7 ps (R13: -1.9 ps), while the
+extracted routed design read -16.9 ps and the ECO stage closed it. Routed, the
+worst segment (bank 4, read station to centre register) keeps 16.5 ps. The
+read data segments from the SRAM to the read station are now 67 to 82 um long,
 where R13 had up to 188 um.
 
 .. code-block:: text
@@ -116,11 +118,15 @@ levels above its gate.
   against 16,791 and 24,308 for R13. Of the 6,726 fewer hold cells, 4,268
   stood before scan inputs.
 * The ECO stage leaves four slew misses where R13 left one. The worst is
-  744.9 ps against 320 ps at the input of a slew buffer on the ring input to
-  ``u_ring_node.in_data[8]``, which lies outside the stations.
+  744.9 ps against 320 ps at the input of a slew buffer on the path into
+  ``u_ring_node.in_data[8]``, outside the stations. Its net (``net1631``, a
+  ``BUFx2`` over 48 um) was routed with 223 um of wire, 206 um of it on M2 and
+  M3, through the congested centre band. The sign-off's shift timing at SS
+  reads the same miss (656 ps), so this layout is expected to fail the
+  electrical limits until that net is repaired.
 
-Not checked: the sign-off's slack and electrical groups were started on the
-routed layout (``build/so_c``) and are listed in the report of this branch only
-if they ended. Equivalence of the routed netlist, the routed scan shift, the
-GDS and the whole sign-off were not run. The placements were made with four
-threads, and a run with another thread count may place differently.
+Not checked: the sign-off's slack and electrical groups were stopped after
+25 minutes, before a verdict, and only their shift timing at SS had ended
+(setup and hold met there). Equivalence of the routed netlist, the routed scan
+shift, the GDS and the whole sign-off were not run. The placements were made
+with four threads, and a run with another thread count may place differently.
