@@ -39,11 +39,10 @@ Three forms were placed and built to the tree stage from the R13 scan
 database, with four threads.
 
 A. Read and command stations with their gates (4,776 cells), the regions kept
-   through the flow. The legaliser keeps every cell that is not in the group
-   out of a region, so the builder's buffers stood at the region's inner edge.
-   The leaf buffers of the SRAM clock pins of banks 3 to 5 stood 30 um from
-   the pins, which made those pins the latest sinks (468.1 ps at SS), and the
-   skew rose to 77.9 ps.
+   through the flow. Cells outside the groups were kept out of the regions,
+   and the leaf buffers of most SRAM clock pins stood at a region's inner
+   edge, about 30 um from their pins. Those pins became the latest sinks (up
+   to 468.1 ps at SS, banks 3 to 5), and the skew rose to 77.9 ps.
 
 B. As A, with the regions removed right after global placement, so that
    legalisation, repair and the tree see no fence. The skew fell to 32.6 ps
