@@ -128,12 +128,15 @@ A placed station must meet one of two rules. A bank station lies with its
 centroid within 50 um (Manhattan distance) of its bank's macros. A centre
 station lies with its centroid inside the centre region.
 
-The flow places the bank stations by this plan. Before global placement it
-finds the instances of every ``bank_command`` and ``bank_read`` station in the
-table of section 4.3, adds the clock gates of their registers, and holds each
-bank's group in a region as wide as the bank's macros and 30 um deep from the
-band edge. The regions are removed before legalisation, so that clock and
-repair buffers can stand among the station registers.
+The flow can place the bank stations by this plan (setting
+``station_regions``). Before global placement it then finds the instances of
+every ``bank_command`` and ``bank_read`` station in the table of section 4.3,
+adds the clock gates of their registers, and holds each bank's group in a
+region as wide as the bank's macros and 30 um deep from the band edge. The
+regions are removed before legalisation, so that clock and repair buffers can
+stand among the station registers. The setting is off in the closing run R13,
+because its one routed trial (run 13) was placed at four threads and left
+slew misses on the ring inputs.
 
 ===========
 4. Segments
@@ -250,9 +253,17 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The routed design of run 13 (RTL snapshot 05b34cb65980) was checked with its
-extracted parasitics (SPEF) and propagated clocks, and all 91 segments pass.
-The outcome by segment is listed below. Repeaters are the buffers and
+The closing run R13, with the station regions off, passes 68 of the 91
+segments with its extracted parasitics (SPEF) and propagated clocks. Every
+segment has positive slack (worst +103.7 ps), and the 23 failing rows are
+placement misses. The read stations of banks 0, 1, 4, 5, 6, 10 and 11 lie 78
+to 149 um from their banks, where the placer draws them toward their loads
+at the centre, so their segments from the SRAM are 132 to 188 um long,
+against a limit of 110 um. The command registers of the corner banks 0, 5
+and 11 lie 59 to 71 um from their banks.
+
+With the station regions on (run 13, form C, RTL snapshot 05b34cb65980), all
+91 segments pass. The outcome by segment is listed below. Repeaters are the buffers and
 inverters on the worst path of each segment after routing.
 
 ========================================  =====  =====  ===========  ==========  ===========

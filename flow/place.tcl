@@ -75,7 +75,7 @@ puts "place: $port_buffers ports buffered"
 set plan [open flow/bus_plan.csv]
 set header {}
 set station_cells {}
-while {[gets $plan line] >= 0} {
+while {$station_regions && [gets $plan line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     if {![llength $header]} {
         set header [split $line ,]

@@ -52,7 +52,8 @@ B. As A, with the regions removed right after global placement, so that
 
 C. As B, with the write data station of each bank (``command_wdata`` and its
    gate) in the group as well, 783 cells a bank and 9,396 in all. This form
-   was routed and is the one in the flow.
+   was routed and is the one in the flow, behind the setting
+   ``station_regions``.
 
 3. Results
 ==========
@@ -129,3 +130,14 @@ Not checked: the sign-off's slack and electrical groups were stopped after
 (setup and hold met there). Equivalence of the routed netlist, the routed scan
 shift, the GDS and the whole sign-off were not run. The placements were made
 with four threads, and a run with another thread count may place differently.
+
+5. State in the flow
+====================
+
+Form C stands in ``flow/place.tcl`` behind the setting ``station_regions``,
+which is off, so the closing run R13 and its whole sign-off (run 12) keep the
+placement without regions. With the setting off, placement at eight threads
+gave a database byte for byte equal to R13's. Before the setting is turned
+on, form C must be placed again at the flow's eight threads, its slew misses
+on the ring inputs must be repaired, and the result must pass the whole
+sign-off.
