@@ -41,6 +41,7 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 11    R12 with the hold ECO           ECO             +50.4      0.0        +17.5       0         0      20,643
 11    R13, wstrb[0] port buffer       detailed route  -15.9      -0.07      -0.4        0         0      20,670
 11    R13 with the hold ECO           ECO             +5.9       0.0        +13.4       0         0      20,809
+12    whole sign-off of R13           sign-off        +15.8      0.0        +12.5                 0      20,809
 13    A, station regions kept         clock tree      0.0        0.0        0.0
 13    B, regions for global place     clock tree      0.0        0.0        0.0
 13    C, B with write data stations   detailed route  -16.9      -0.05      0.0         0         0      20,475
