@@ -666,3 +666,12 @@ Chain    Clock         Flops      Ports
 The clock gates pass the clock while ``scan_en`` is 1, and ``scan_en`` must be
 0 in ``func`` mode. The chains were shifted through in simulation of the
 routed netlist (``make scan-shift-routed``). No test patterns are delivered.
+
+8.9 Power
+---------
+
+The block draws 298.9 mW at TT in the sustained workload (``workload`` run,
+whole sign-off run 12 on R13), 0.43 A on each rail at 0.7 V. The SRAMs take
+127.2 mW of it by the specification's estimate per macro, so the figure is an
+estimate too. The activity comes from a simulation without cell delays, which
+leaves glitch power out.
