@@ -31,11 +31,63 @@ read_spef $::env(STAGE_SPEF)
 remove_fillers
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
 }
 
+proc changed_cell {inst before} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { return added }
+    lassign [dict get $before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} { return resized }
+    if {[list $x $y] ne [$inst getLocation]} { return moved }
+    return ""
+}
+
+# Unchanged cells are locked, so that legalisation moves only the cells that
+# the repairs added, resized or moved. The nets of those cells lose their
+# wires and are routed again.
+proc route_changes {block before round} {
+    global out_dir signal_layers
+    foreach inst [$block getInsts] {
+        if {[changed_cell $inst $before] eq "" && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+
+    set changed_nets [dict create]
+    set changes [dict create added 0 resized 0 moved 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        set change [changed_cell $inst $before]
+        if {$change eq ""} continue
+        dict incr changes $change
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $changed_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco round $round: [dict get $changes added] cells added, [dict get $changes resized] resized,\
+        [dict get $changes moved] moved, [dict size $changed_nets] nets to route again"
+
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
+    detailed_route -output_drc $out_dir/drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer    [lindex $signal_layers 1] \
+        -verbose 1
+}
+
+# round 1: slew, setup, hold
+set before [cell_snapshot $block]
 global_route -start_incremental
 
 # Slew misses left by the route stage's estimate are mended first.
@@ -48,50 +100,24 @@ repair_design
 # corner (5.4 ps on R9).
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+route_changes $block $before 1
 
-proc changed_cell {inst before} {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { return added }
-    lassign [dict get $before $name] master x y
-    if {$master ne [[$inst getMaster] getName]} { return resized }
-    if {[list $x $y] ne [$inst getLocation]} { return moved }
-    return ""
+# round 2: slew on the rerouted nets
+# Nets routed again can detour around the congested centre band and break the
+# slew limit (R14: a 48 um net routed 223 um long, 744.9 ps). Those are found
+# in the new extraction and mended once more.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/round_1.spef
+read_spef $out_dir/round_1.spef
+set slew_misses [sta::max_slew_violation_count]
+puts "eco round 2: $slew_misses slew misses after round 1"
+if {$slew_misses > 0} {
+    set before [cell_snapshot $block]
+    global_route -start_incremental
+    repair_design
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+    route_changes $block $before 2
 }
-
-# Unchanged cells are locked, so that legalisation moves only the cells that
-# the repairs added, resized or moved.
-foreach inst [$block getInsts] {
-    if {[changed_cell $inst $before] eq "" && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-
-# Nets of added, resized or moved cells lose their wires and are routed again.
-set changed_nets [dict create]
-set changes [dict create added 0 resized 0 moved 0]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    set change [changed_cell $inst $before]
-    if {$change eq ""} continue
-    dict incr changes $change
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
-    }
-}
-dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict get $changes added] cells added, [dict get $changes resized] resized,\
-    [dict get $changes moved] moved, [dict size $changed_nets] nets to route again"
-
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-
-detailed_route -output_drc $out_dir/drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
-    -verbose 1
 
 # ---- fill -----------------------------------------------------------------
 
