@@ -411,11 +411,15 @@ handoff-check-netlist: $(HANDOFF_CHECK_NETLIST)
 # ---- sign-off ---------------------------------------------------------------
 
 # The whole sign-off of the routed block, then the project's own checks of what
-# it does not measure: scan shift through every chain of the routed netlist,
-# the reset test, clock skew and insertion from the corner pin, the bus plan,
-# the floorplan targets, the bank latencies of the store testbench and the
-# full-capacity job.
-SIGNOFF_OWN   := scan-shift-routed xprop clock-report bus-plan check-floorplan check-route store-latency full-job
+# it does not measure: equivalence of the routed netlist, scan shift through
+# every chain, the reset test, clock skew and insertion from the corner pin,
+# the bus plan, the floorplan targets, the bank latencies of the store
+# testbench, the full-capacity job and the hand-off views.
+SIGNOFF_OWN   := equiv scan-shift-routed xprop clock-report bus-plan check-floorplan check-route store-latency full-job \
+                 handoff-check
+
+# The whole sign-off records its figures in runs/signoff.csv.
+SIGNOFF_JOBS  ?= 12
 
 .PHONY: signoff signoff-own scan-shift-routed store-latency
 
@@ -427,7 +431,7 @@ store-latency:
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_TOML) -j 8 || status=1; \
+	signoff run $(SIGNOFF_TOML) --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
