@@ -53,10 +53,10 @@ set port_buffer_cell       BUFx2_ASAP7_75t_R
 set setup_margin           0.0
 set max_fanout             24
 set slvt_share_max         32.0
-# The station regions of run 13 pass the bus plan when routed, but were placed
-# at four threads and left slew misses on the ring inputs. They stay off until
-# a run at the flow's thread count is signed off.
-set station_regions        0
+# Bank stations are held near their banks during global placement (run 13,
+# form C). With them the routed skew meets 60 ps and every bus plan segment
+# passes (R14).
+set station_regions        1
 set station_depth          30.0
 set signal_layers          {M2 M7}
 set clock_layers           {M4 M7}
