@@ -46,6 +46,9 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 13    B, regions for global place     clock tree      0.0        0.0        0.0
 13    C, B with write data stations   detailed route  -16.9      -0.05      0.0         0         0      20,475
 13    C with the hold ECO             ECO             +11.5      0.0        +16.1       0         0      20,562
+14    R14, regions at eight threads   ECO, 1 round    +11.5      0.0        +16.1       0         0      20,562
+14    R14, second ECO round           ECO, 2 rounds                                       0         0      20,568
+14    R14, rerouted nets held         ECO, 2 rounds   +11.5      0.0        +16.1       0         0      20,568
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -56,4 +59,6 @@ run 08, whose rows give the route stage's own reports, and the R11 to R13
 rows of the routing stage, which give that stage's summary. The run 13 rows
 follow the R13 rows, and the area of its ECO row is the stage summary's. Runs
 06 to 08 changed nothing in the flow, and run 13 C is the flow's placement.
-Run 09 simulated the RTL only, so it has no layout figures.
+Run 09 simulated the RTL only, so it has no layout figures. The run 14 rows
+take their area from the ECO stage's summary. The second of them had its
+slack measured by no check, and the third is the flow's ECO stage.
