@@ -134,9 +134,9 @@ every ``bank_command`` and ``bank_read`` station in the table of section 4.3,
 adds the clock gates of their registers, and holds each bank's group in a
 region as wide as the bank's macros and 30 um deep from the band edge. The
 regions are removed before legalisation, so that clock and repair buffers can
-stand among the station registers. The setting is off in the closing run R13,
-because its one routed trial (run 13) was placed at four threads and left
-slew misses on the ring inputs.
+stand among the station registers. The write data station of each bank and
+its clock gate join the bank's group as well. The setting is on from the
+closing run R14.
 
 ===========
 4. Segments
@@ -253,17 +253,9 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The closing run R13, with the station regions off, passes 68 of the 91
-segments with its extracted parasitics (SPEF) and propagated clocks. Every
-segment has positive slack (worst +103.7 ps), and the 23 failing rows are
-placement misses. The read stations of banks 0, 1, 4, 5, 6, 10 and 11 lie 78
-to 149 um from their banks, where the placer draws them toward their loads
-at the centre, so their segments from the SRAM are 132 to 188 um long,
-against a limit of 110 um. The command registers of the corner banks 0, 5
-and 11 lie 59 to 71 um from their banks.
-
-With the station regions on (run 13, form C, RTL snapshot 05b34cb65980), all
-91 segments pass. The outcome by segment is listed below. Repeaters are the buffers and
+The closing run R14 passes all 91 segments with its extracted parasitics
+(SPEF) and propagated clocks, and no station lies beyond its reach. The
+outcome by kind of segment is listed below. Repeaters are the buffers and
 inverters on the worst path of each segment after routing.
 
 ========================================  =====  =====  ===========  ==========  ===========
@@ -271,22 +263,45 @@ Segment                                   Rows   Pass   Worst slack  Repeaters  
                                                         (ps)         found       (um)
 ========================================  =====  =====  ===========  ==========  ===========
 Command, issue to bank command            12     12     125.2        3 to 5      279
-Command, row write to bank command        12     12     118.1        2 to 5      272
+Command, row write to bank command        12     12     116.8        2 to 5      272
 Command, bank command to SRAM             12     12     210.1        2 to 4      96
 Read data, SRAM to bank read              12     12     199.2        0 to 2      82
 Read data, bank read to centre            12     12     16.5         3 to 8      264
 Read data, centre to operand              1      1      76.8         1           58
-Write data, result to centre write        1      1      222.3        3           32
-Command, result to centre write           1      1      429.1        1           3
+Write data, result to centre write        1      1      222.4        3           32
+Command, result to centre write           1      1      429.2        1           3
 Write data, centre write to row write     2      2      400.4        1           34
-Command, centre write to row write        2      2      304.6        1           13
-Write data, row write to bank command     12     12     39.7         5 to 9      304
+Command, centre write to row write        2      2      304.7        1           13
+Write data, row write to bank command     12     12     39.6         5 to 9      304
 Write data, bank command to SRAM          12     12     293.7        1 to 5      62
 Total                                     91     91
 ========================================  =====  =====  ===========  ==========  ===========
 
-The read station to centre register segments, which now run from the bank
-edge through the OR chain of the row, have the least slack (16.5 ps on
-bank 4). The worst paths of the 48 long segments run
-mostly on M6. M6 is among the two layers with the most wire on 45 of them and
-M4 on 18.
+The read station to centre register segments, which run from the bank edge
+through the OR chain of the row, have the least slack (16.5 ps on bank 4).
+On the worst paths of the 48 long segments, M6 is among the two layers with
+the most wire on 45 and M7 on 30. The routed repeater count is above the
+planned one on every long segment.
+
+Both latencies hold for every bank in the store testbench
+(``tests/unit/store``, ``make store-latency``), which counts the cycles of
+each bank's reads and write-backs.
+
+=====  =======================  =======================
+Bank   L_RD (cycles, limit 6)   L_WB (cycles, limit 6)
+=====  =======================  =======================
+0-11   5                        4
+=====  =======================  =======================
+
+The full report of ``make bus-plan`` on R14 follows, one row per segment
+with its width, stations, length, worst slack, planned and found repeaters,
+and planned and used layers.
+
+.. literalinclude:: bus_plan_routed.txt
+   :language: text
+
+R13, the closing run before the station regions, passed 68 of the 91
+segments. Every segment had positive slack there too, but the read stations
+of banks 0, 1, 4, 5, 6, 10 and 11 lay 78 to 149 um from their banks, where
+the placer drew them toward their loads at the centre, and the command
+registers of banks 0, 5 and 11 lay 59 to 71 um from theirs.
