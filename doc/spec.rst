@@ -843,7 +843,9 @@ path. Every other segment stays within the band or beside one bank.
 The bank bus plan gives, for every bank bus, its width, stations, layer pair
 and repeater count, as a document and as a table that the flow reads. The
 routed stations must match it and every station segment must have positive
-slack.
+slack. The placement holds each bank's stations in a region along its band
+edge during global placement, since the placer otherwise draws them toward
+their loads at the centre.
 
 9.5 Stage budget
 ----------------
@@ -899,32 +901,32 @@ The builder placed the same tree whether the flow gave it the clock wire
 values of M4 and M5 or those of M6 and M7 (run 08).
 
 The insertion delay from the corner pin is budgeted by part of the clock
-path as follows. The measured columns are the routed runs R10 and R13 at SS,
+path as follows. The measured columns are the routed runs R13 and R14 at SS,
 each split along the path of its latest register (``make clock-report``).
-The routing row is the change of the latest arrival from the tree stage to
-the routed layout.
+R14 holds the bank stations near their banks during global placement
+(section 9.4). The routing row is the change of the latest arrival from the
+tree stage to the routed layout.
 
 ==========================================  ========  ====================  ====================
-Part                                        Budget    R10 at SS             R13 at SS
+Part                                        Budget    R13 at SS             R14 at SS
 ==========================================  ========  ====================  ====================
-Port driver and trunk, pin to centre        165       161.2                 162.3
-H-tree, centre to tap output                55        50.4                  51.6
-Tap output to clock gate                    75        139.2 (3 buffers)     148.7 (3 buffers)
-Clock gate                                  25        25.0                  37.9
-Behind the gate                             40        70.7 (2 buffers)      82.0 (2 buffers)
-Routing over the tree-stage estimate        20        2.6 (within the       (within the above)
-                                                      above)
-Total (specification's limit)               380       446.6                 482.6
+Port driver and trunk, pin to centre        165       162.3                 158.5
+H-tree, centre to tap output                55        51.6                  49.9
+Tap output to clock gate                    75        148.7 (3 buffers)     123.9 (3 buffers)
+Clock gate                                  25        37.9                  25.2
+Behind the gate                             40        82.0 (2 buffers)      81.8 (2 buffers)
+Routing over the tree-stage estimate        20        (within the above)    16.3 (within the
+                                                                            above)
+Total (specification's limit)               380       482.6                 439.3
 ==========================================  ========  ====================  ====================
 
 The trunk, the H-tree and the gate meet their parts. Between the tap and the
-register the latest path takes 234.9 ps against 140, through five buffers of
-35 to 46 ps each on average at SS, wire included. The budget leaves room for
-two buffer levels between the tap and the gate and none behind it. The
-tree-stage estimate is close at the latest register, but routing moves the
-earliest registers about 35 ps earlier, so skew grows from 29.6 ps at the
-tree stage to 67.0 ps. Skew must stay within 60 ps with the SRAM clock pins
-included.
+register the latest path of R14 takes 230.9 ps against 140, through five
+buffers, three above its clock gate and two behind it. The budget leaves room
+for two buffer levels between the tap and the gate and none behind it. In
+R14 the skew grows from 26.6 ps at the tree stage to 54.2 ps routed at SS,
+since routing moves the latest registers 16.3 ps later and the earliest
+11.3 ps earlier than the tree-stage estimate. Skew must stay within 60 ps with the SRAM clock pins included.
 
 ``ring_clk`` drives only the ring node, which is placed beside the CSR file
 near the middle of the band. One ``BUFx24`` at the centroid of its 369 flops
