@@ -85,7 +85,11 @@ in the FMA array's register file, with 123.9 ps from the tap to its gate and
 
 * The insertion at SS stays 59.3 ps over the 380 ps target.
 * Forms 1 and A were not run through the hand-off checks or the sign-off. The
-  ECO of form B was run with four threads. The flow runs it with eight, and
-  the release run of the whole flow checks that the results agree.
+  ECO of form B was run with four threads. The release run (run 15) built the
+  flow with eight threads from a clean checkout, and its routed DEF is byte
+  for byte equal to that of form B.
+* The whole sign-off of run 15 found the VDD IR drop at 3.06%, over the 3%
+  limit, at a row end beside a macro where two clock leaf buffers of R14 sit
+  (R13: 1.15%).
 * The congested centre band is unchanged, since the placement is that of run
   13, form C. Only the nets that the ECO routes again are held to a length.
