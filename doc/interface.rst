@@ -478,19 +478,19 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R13, which prints the range for each interface.
+on the routed run R14, which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
 =======  ===========  ===============  ===============  ===================================
-SS       435.8        365.4            486.8            AXI input hold, AXI output hold
-TT       336.4        293.9            383.6            AXI input hold, interrupt hold
-FF       284.1        273.8            314.9            AXI input hold, AXI output hold
+SS       407.5        301.5            460.2            AXI input hold, interrupt hold
+TT       314.7        260.8            345.0            AXI input hold, AXI output hold
+FF       265.9        237.0            289.2            AXI input hold, AXI output hold
 =======  ===========  ===============  ===============  ===================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
-interface fails: AXI inputs miss hold by about 274 ps at FF, and the
-interrupt outputs miss setup by about 228 ps at SS (R13). The SoC clock tree
+interface fails: AXI inputs miss hold by about 237 ps at FF, and the AXI
+outputs miss setup by about 186 ps at SS (R14). The SoC clock tree
 must reach the router within the window at every corner. The figures move
 with every change of the block's clock tree and must be agreed with the SoC
 owner. They have not been agreed yet.
@@ -500,8 +500,8 @@ owner. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL. The figures of sections 8.2 to 8.4 come from the routed run R13,
-whose views passed all three checks (run 12).
+the RTL. The figures of sections 8.2 to 8.4 come from the routed run R14,
+whose views passed all three checks (run 15).
 
 =============================  ==================================================
 File                           Content
@@ -552,15 +552,15 @@ each file. They are the same in both modes.
 =======  =====================  =====================
 Corner   ``clk`` early, late    ``ring_clk`` early, late
 =======  =====================  =====================
-SS       404.9 ps, 466.6 ps     183.9 ps, 210.4 ps
-TT       315.3 ps, 357.5 ps     149.0 ps, 170.0 ps
-FF       266.0 ps, 302.2 ps     131.3 ps, 149.5 ps
+SS       380.2 ps, 434.8 ps     186.7 ps, 214.8 ps
+TT       292.7 ps, 336.7 ps     156.0 ps, 178.8 ps
+FF       247.8 ps, 284.0 ps     140.6 ps, 160.6 ps
 =======  =====================  =====================
 
 A number carries no reconvergence credit for the clock path that the port
 register shares with the reference register. With the netlist and the SPEF of
-its corner, the hand-off SDC therefore gives port slacks up to 37.5 ps (SS),
-22.5 ps (TT) and 25.2 ps (FF) below the block's sign-off, and never above it.
+its corner, the hand-off SDC therefore gives port slacks up to 31.0 ps (SS),
+34.3 ps (TT) and 31.8 ps (FF) below the block's sign-off, and never above it.
 The files keep the drivers, loads, derates and exceptions of the block's
 constraints, and the clocks are propagated.
 
@@ -588,8 +588,8 @@ net at once, where the routed net hides part of it behind the wire resistance.
 The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
 ``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
 routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R13 the largest difference is 7.1 ps at SS, 7.3 ps
-at TT and 6.7 ps at FF.
+between table points. On R14 the largest difference is 4.7 ps at SS, 4.9 ps
+at TT and 4.7 ps at FF.
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -611,7 +611,7 @@ Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 --------
 
 Every signal pin lies on the edge planned in section 1, as the table below
-gives it for the routed run R13. The exact shape of each pin is in the
+gives it for the routed run R14. The exact shape of each pin is in the
 abstract view.
 
 .. include:: pins.rst
@@ -628,9 +628,10 @@ an ideal supply along its whole length. The block routes no signal above M7,
 so M8 and M9 over the block carry only the grid.
 
 The 3% static IR drop of the specification belongs to the block's own grid,
-from its M9 pins to the cell rails (1.15% VDD and 1.49% VSS on the grid of
-R13, run 11). The drop of the SoC grid and its bumps down to the block's M9
-straps adds to it and is the SoC's to budget.
+from its M9 pins to the cell rails. On R14 the block's own drop is 3.06% on
+VDD, over that share and open, and 2.12% on VSS (run 15). The same grid gave
+1.15% and 1.39% on R13 (run 12). The drop of the SoC grid and its bumps down
+to the block's M9 straps adds to it and is the SoC's to budget.
 
 8.7 Resets and the ring
 -----------------------
@@ -653,7 +654,7 @@ while one is in service gets an error response, and a third is dropped (section
 The block has 16 scan chains of muxed scan flops, stitched by placement. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
 (``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
-length inverts. The chains are listed below for R13.
+length inverts. The chains are listed below for R14.
 
 =======  ============  =========  ==============================
 Chain    Clock         Flops      Ports
@@ -670,8 +671,8 @@ routed netlist (``make scan-shift-routed``). No test patterns are delivered.
 8.9 Power
 ---------
 
-The block draws 298.9 mW at TT in the sustained workload (``workload`` run,
-whole sign-off run 12 on R13), 0.43 A on each rail at 0.7 V. The SRAMs take
+The block draws 299.1 mW at TT in the sustained workload (``workload`` run,
+whole sign-off run 15 on R14), 0.43 A on each rail at 0.7 V. The SRAMs take
 127.2 mW of it by the specification's estimate per macro, so the figure is an
 estimate too. The activity comes from a simulation without cell delays, which
 leaves glitch power out.

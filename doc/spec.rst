@@ -988,14 +988,17 @@ R8      1.2 um at 10.8 um, full     19,854          2.61/2.13%
 R9      1.2 um at 10.8 um, 2 rows   3,626           4.14/4.10%
 R10     0.544 um at 5.4 um, full    17,885          1.15/1.49%
 R13     0.544 um at 5.4 um, full    17,885          1.15/1.39%
+R14     0.544 um at 5.4 um, full    17,885          **3.06**/2.12%
 ======  ==========================  ==============  ============
 
 The drops are the sign-off's static analysis with the supplies ideal at the
 M9 pin shapes (run 05 for R8, the IR check alone for R9 and R10, the whole
-sign-off run 12 for R13). The worst points lie at the block map SRAMs on the
-north edge of the centre, (309.7, 243.4 um) for VDD and (318.1, 243.8 um)
-for VSS in R13. The SRAM power is the specification's estimate, so the
-figures are estimates too.
+sign-off run 12 for R13, run 15 for R14). The worst points lie at the block
+map SRAMs on the north edge of the centre, (309.7, 243.4 um) for VDD and
+(318.1, 243.8 um) for VSS in R13. In R14 the VDD drop breaks the limit at the
+west end of row 808 (316.9, 220.6 um), where the row starts beside a macro
+and two clock leaf buffers sit at the end of the rail. The SRAM power is the
+specification's estimate, so the figures are estimates too.
 
 ================
 10. Verification
@@ -1057,31 +1060,29 @@ exercise the AXI manager and the ring node on their own.
 ===========
 
 The targets and the measured results are listed below, each from the run
-named beside it. R13 is the closing routed run of the flow, with its hold
-ECO, and run 12 is its whole sign-off. Figures in bold miss their target.
+named beside it. R14 is the closing routed run of the flow, with its ECO
+stage, and run 15 built it from a clean checkout and ran its whole sign-off
+and the project's own checks. Figures in bold miss their target.
 
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
 =======================================  ==========================  ==========================================
-Setup slack, func, SS                    >= 0 ps                     +15.8 ps (run 12)
-Hold slack, func, FF                     >= 0 ps                     +12.5 ps (run 12)
-Setup and hold, shift                    >= 0 ps                     +6.23 ns, +12.5 ps (run 12)
-Core clock skew, SS                      <= 60 ps                    **75.9 ps** (R13), 54.2 ps with the
-                                                                     station regions of run 13
-Core insertion delay from corner pin     <= 380 ps                   **482.6 ps** at SS (R13), **439.3 ps**
-                                                                     with the station regions of run 13
-SLVT share of cells                      <= 32%                      7.4% (R13)
-Utilization at RTL freeze                56%                         55.6% placed (R13)
-Static IR drop a rail                    <= 3%                       1.15% VDD, 1.39% VSS (run 12), estimates
+Setup slack, func, SS                    >= 0 ps                     +23.0 ps (run 15)
+Hold slack, func, FF                     >= 0 ps                     +13.7 ps (run 15)
+Setup and hold, shift                    >= 0 ps                     +6.12 ns, +13.7 ps (run 15)
+Core clock skew, SS                      <= 60 ps                    54.2 ps (R14, run 15)
+Core insertion delay from corner pin     <= 380 ps                   **439.3 ps** at SS (R14, run 15)
+SLVT share of cells                      <= 32%                      9.3% (R14)
+Utilization at RTL freeze                56%                         55.7% placed (R14)
+Static IR drop a rail                    <= 3%                       **3.06% VDD**, 2.12% VSS (run 15), estimates
 Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          5 cycles, store unit testbench
 Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          4 cycles, store unit testbench
 Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload`` and ``capacity``
-Standard cells                           about 82,000 (estimate)     86,004 synthesized, 129,890 routed (R13)
-Routed stations match the bus plan       every bank bus              **68 of 91 segments** (R13), 91 of 91
-                                                                     with the station regions of run 13
-Station segment slack                    > 0 ps                      worst +103.7 ps (R13)
-Testbench runs                           all 10 pass                 10 of 10 (run 12), ``capacity`` passes
-No unknown control output after reset    four-state simulation       9 of 9 outputs known (R13)
-Scan shift through every chain           16 chains                   16 of 16 (R13 routed netlist)
-Routed netlist equal to the RTL          equivalence proved          proved (R13, run 12)
+Standard cells                           about 82,000 (estimate)     86,004 synthesized, 129,426 routed (R14)
+Routed stations match the bus plan       every bank bus              91 of 91 segments (R14, run 15)
+Station segment slack                    > 0 ps                      worst +16.5 ps (R14)
+Testbench runs                           all 10 pass                 10 of 10 (run 15), ``capacity`` passes
+No unknown control output after reset    four-state simulation       9 of 9 outputs known (R14)
+Scan shift through every chain           16 chains                   16 of 16 (R14 routed netlist)
+Routed netlist equal to the RTL          equivalence proved          proved (R14, run 15)
 =======================================  ==========================  ==========================================
