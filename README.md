@@ -84,8 +84,9 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - IR drop of VDD, 3.06% (21.4 mV) against 3% in run 15, where the same grid gave 1.15%
-  on R13. The worst point is the west end of a row that starts beside a macro in the
-  north row, where two clock leaf buffers sit at the end of the rail. No fix has been
+  on R13. The worst point is the west end of row 808, beside the RHS memory macros,
+  where two clock leaf buffers sit. The M5 strap nearest to it stops at the macro's
+  halo, so that rail end is fed from one side only, 12.4 um away. No fix has been
   tried yet;
 - mutants: 23 of 30 caught against 26. No survivor changes any output in the bench runs,
   idle cycles and the cycles after each reset included. Six cannot reach an output in a
