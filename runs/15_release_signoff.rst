@@ -69,11 +69,11 @@ voltage rises along the rail to the east.
    u_rhs_mem.command_wdata\[3\]$_DFF_P_,VDD,M1,320.9490,220.5900,0.684142
 
 The routed DEF shows why that rail end is weak. The M5 VDD strap at x 318.06
-um ends at y 220.07 um, short of the RHS memory macro's halo, so the VDD rail
+um ends at y 220.07 um, at the halo of the block map SRAM above it, so the VDD rail
 of row 808 at y 220.59 um is fed only from the next strap, at x 328.86 um,
 12.4 um east of the row's end. The same grid gave 1.15% VDD on R13 (run 12),
 whose cells were placed without the station regions. The miss is listed in signoff/pending as
-``oruro_pgo:ir``. No fix was tried in this session. The mutant score is the
+``oruro_pgo:ir``. No fix has been tried. The mutant score is the
 other open item, unchanged since run 09. The power is 299.1 mW.
 
 The worst slacks of the sign-off's own extraction are listed below, in ps.

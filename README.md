@@ -84,7 +84,7 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - IR drop of VDD, 3.06% (21.4 mV) against 3% in run 15, where the same grid gave 1.15%
-  on R13. The worst point is the west end of row 808, beside the RHS memory macros,
+  on R13. The worst point is the west end of row 808, below the block map SRAMs,
   where two clock leaf buffers sit. The M5 strap nearest to it stops at the macro's
   halo, so that rail end is fed from one side only, 12.4 um away. No fix has been
   tried yet;
