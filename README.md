@@ -76,10 +76,11 @@ Closed:
   floorplan and scan check, the routed design check, the bus plan (91 of 91 segments),
   the clock skew target at every corner, the bank latencies of the store testbench,
   the full-capacity job, and the hand-off views with their three checks;
-- CI (`.ci/run`) passed all 12 steps on a clean clone of commit `3472a79` (43 minutes,
-  beside the release run on the same machine). Later
-  commits change only documents, records, `runs/signoff.csv`, `signoff/pending`, the
-  layout pictures and two make targets that write documents.
+- CI (`.ci/run`) passed all 12 steps on a clean clone of the release commit `3472a79`
+  (43 minutes, beside the release run on the same machine) and again on `8283a9c`
+  (34.7 minutes), which adds the documents, records, `runs/signoff.csv`,
+  `signoff/pending`, the layout pictures and two make targets that write documents.
+  Later commits change only documents, records and `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`:
 
