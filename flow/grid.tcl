@@ -40,7 +40,7 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $grid_cut_pitch
 # The macros' supply pins are M4 bars across their width. Short M5 straps over
 # each macro cross them and carry a via stack up to the M8 straps.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
-    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+    -halo [list $macro_halo_x $grid_macro_halo_y $macro_halo_x $grid_macro_halo_y]
 add_pdn_stripe -grid macro_grid -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset 1.0 -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
 add_pdn_connect -grid macro_grid -layers {M4 M5}
@@ -73,6 +73,55 @@ foreach name {VDD VSS} {
 }
 puts [format "grid: M6 pads up to %.3f um, %d over %.2f um" $pad_worst $pad_over $grid_m6_pad_max]
 if {$pad_over > 0} { error "grid: $pad_over M6 pads wider than $grid_m6_pad_max um" }
+
+# Each M2 rail takes its current through the via stacks up to the M5 straps.
+# A rail piece that starts beside a macro is fed from one side only, so its
+# end may lie no further than one strap pitch from the nearest stack.
+set end_worst 0.0
+set end_over  0
+foreach name {VDD VSS} {
+    set rails {}
+    set feeds [dict create]
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set layers {}
+                foreach shape [$sbox getViaBoxes] {
+                    lappend layers [[$shape getTechLayer] getName]
+                }
+                if {"M2" in $layers && "M3" in $layers} {
+                    lassign [$sbox getViaXY] x y
+                    dict lappend feeds $y $x
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                lappend rails [list $y [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail y x1 x2
+        set xs {}
+        if {[dict exists $feeds $y]} {
+            foreach x [dict get $feeds $y] { if {$x >= $x1 && $x <= $x2} { lappend xs $x } }
+        }
+        if {[llength $xs] == 0} {
+            set ends [expr {($x2 - $x1) / double($dbu)}]
+        } else {
+            set xs [lsort -integer $xs]
+            set ends [expr {max([lindex $xs 0] - $x1, $x2 - [lindex $xs end]) / double($dbu)}]
+        }
+        if {$ends > $end_worst} { set end_worst $ends }
+        if {$ends > $grid_rail_end_max} {
+            incr end_over
+            puts [format "grid: %s rail at y %.3f um (x %.2f to %.2f um) ends %.2f um from its nearest feed" \
+                $name [expr {$y / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] $ends]
+        }
+    }
+    puts [format "grid: %s, %d rail pieces, %d feeds" $name [llength $rails] [llength [concat {*}[dict values $feeds]]]]
+}
+puts [format "grid: rail ends up to %.2f um from a feed, %d over %.2f um" $end_worst $end_over $grid_rail_end_max]
+if {$end_over > 0} { error "grid: $end_over rail ends further than $grid_rail_end_max um from a feed" }
 
 write_db  $out_dir/grid.odb
 write_def $out_dir/grid.def
