@@ -1000,6 +1000,22 @@ west end of row 808 (316.9, 220.6 um), where the row starts beside a macro
 and two clock leaf buffers sit at the end of the rail. The SRAM power is the
 specification's estimate, so the figures are estimates too.
 
+Rails are fed from the M5 straps, and a rail piece that starts beside a macro
+is fed from one side only. In R14 the core straps stopped at the macro grid's
+halo, which is the placement halo of 2.0 um, so the VDD strap at x 318.06 um
+ended at y 220.07 um, 0.5 um below the rail of row 808, and that rail's west
+end lay 12.4 um from its nearest feed. The grid stage now checks every rail
+end against its nearest M2-M3 via stack and allows at most one strap pitch
+(10.8 um). Where a rail end lies further, the stage finds the macros beside
+the rail between its end and its feed, and builds the grid again with a halo
+of 1.0 um in y round those macros only, so that the strap reaches the row;
+it fails if a rail end is still too far. On the R14 floorplan the check fails
+on this one rail end, and the second build changes only the grid of the block
+map SRAM g_macro[3]: the strap at x 318.06 um runs on to y 220.61 um and one
+via stack feeds the rail, after which VDD rail ends lie at most 5.13 um from
+a feed. A narrower halo round every macro (run 16) also met the check but
+moved every macro strap, and detailed routing then did not converge.
+
 ================
 10. Verification
 ================

@@ -40,11 +40,13 @@ set grid_m8_width          0.544
 set grid_m8_pitch          5.4
 set grid_m6_pad_max        0.64
 set macro_strap_width      0.12
-# The grid's halo round a macro is narrower than the placement halo, so that
-# the core's M5 straps reach the rails of the last row below or above a macro.
-# With the placement halo of 2.0 um a strap stopped 0.5 um short of that row,
-# and a rail end 12.4 um from its nearest feed gave the worst VDD drop of R14.
-set grid_macro_halo_y      1.0
+# The grid's halo round a macro is the placement halo, except where it would
+# stop a core M5 strap short of the rails of the row next to the macro. Round
+# such a macro the grid stage builds the grid again with a halo of 1.0 um in
+# y. With the placement halo of 2.0 um the VDD strap at x 318.06 um stopped
+# 0.5 um short of row 808, whose rail end then lay 12.4 um from its nearest
+# feed and gave the worst VDD drop of R14.
+set grid_macro_halo_near   1.0
 # No rail end may lie further from its nearest feed than one strap pitch.
 set grid_rail_end_max      $grid_strap_pitch
 set macro_strap_pitch      4.0
