@@ -503,7 +503,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/reports.tcl flow/settings.tcl flow/config.mk)
+	$(call stamp,$(CTS_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/cts.odb $(PNR_RUN) flow/route.tcl)
@@ -515,7 +515,7 @@ $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v $(ROUTE_DIR)/route.spef: $(ROUTE_DIR
 eco: $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/eco.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/eco.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_INPUT=$(ROUTE_DIR)/route.odb STAGE_SPEF=$(ROUTE_DIR)/route.spef $(PNR_RUN) flow/eco.tcl)

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source $::env(PNR_HOOKS)
+source flow/nets.tcl
 set out_dir $::env(STAGE_DIR)
 
 # ---- design ---------------------------------------------------------------
@@ -86,25 +87,6 @@ proc route_changes {block before round} {
         -bottom_routing_layer [lindex $signal_layers 0] \
         -top_routing_layer    [lindex $signal_layers 1] \
         -verbose 1
-}
-
-# In the second round each rerouted net is held to half again its pins' box
-# and 10 um, since the first round's detours broke the slew limit.
-proc hold_length {net} {
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} return
-    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
-        + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
-    if {$span < 10.0} return
-    hold_net_length [get_nets [$net getName]] [expr {1.5 * $span + 10.0}]
 }
 
 # round 1: slew, setup, hold

@@ -4,6 +4,8 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source $::env(PNR_HOOKS)
+source flow/nets.tcl
 set out_dir $::env(STAGE_DIR)
 
 # ---- design ---------------------------------------------------------------
@@ -65,6 +67,11 @@ detailed_route -output_drc $out_dir/drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer    [lindex $signal_layers 1] \
     -verbose 1
+
+# The router can leave markers in the congested centre of the band: 36 in
+# run 16, whose grid changed every macro strap, where R14 had none. The nets
+# of any marker left are routed again.
+reroute_markers $out_dir/drc.rpt 3
 
 # ---- fill -----------------------------------------------------------------
 
