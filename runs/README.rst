@@ -50,6 +50,7 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 14    R14, second ECO round           ECO, 2 rounds                                       0         0      20,568
 14    R14, rerouted nets held         ECO, 2 rounds   +11.5      0.0        +16.1       0         0      20,568
 15    release run of R14, sign-off    sign-off        +23.0      0.0        +13.7                 0      20,569
+16    R15, grid halo 1.0 um, all      detailed route                                              36
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -63,4 +64,5 @@ follow the R13 rows, and the area of its ECO row is the stage summary's. Runs
 Run 09 simulated the RTL only, so it has no layout figures. The run 14 rows
 take their area from the ECO stage's summary. The second of them had its
 slack measured by no check, and the third is the flow's ECO stage. Run 15
-built R14 again from a clean checkout and gives the sign-off's figures.
+built R14 again from a clean checkout and gives the sign-off's figures. Run 16
+stopped in detailed routing; its DRC figure is the route stage's marker count.
