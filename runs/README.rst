@@ -51,6 +51,7 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 14    R14, rerouted nets held         ECO, 2 rounds   +11.5      0.0        +16.1       0         0      20,568
 15    release run of R14, sign-off    sign-off        +23.0      0.0        +13.7                 0      20,569
 16    R15, grid halo 1.0 um, all      detailed route                                              36
+17    R16, halo near rail ends        sign-off        +20.5      0.0        +7.9                  0      20,568
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -66,3 +67,4 @@ take their area from the ECO stage's summary. The second of them had its
 slack measured by no check, and the third is the flow's ECO stage. Run 15
 built R14 again from a clean checkout and gives the sign-off's figures. Run 16
 stopped in detailed routing; its DRC figure is the route stage's marker count.
+Run 17 built R16 from a clean checkout and gives the sign-off's figures.
