@@ -119,10 +119,10 @@ selected by name (``+test=NAME``) in the top-level testbench.
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
 |       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
-|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present (insertion 443.3 ps and  |
-|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 62.3 ps at SS, trunk and    |
-|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | branches within budget, leaf     |
-|       | the root buffer.                             |          | budget.                                  | part over).                      |
+|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present: insertion 437.7 ps and  |
+|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 59.0 ps at SS on R16 (run   |
+|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | 17), trunk and H-tree within     |
+|       | the root buffer.                             |          | budget.                                  | budget, leaf part over.          |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B2    | The 680 ps stage budget assumed 86 ps of     | serious  | The budget is about 590 ps of nominal    | Routed and extracted design at   |
 |       | flop overhead, but a scan flop costs about   |          | logic, and the FMA lane may use five     | SS with scan flops and clock     |
@@ -132,8 +132,10 @@ selected by name (``+test=NAME``) in the top-level testbench.
 | B3    | The centre band has 1,328 M6 tracks, and     | minor    | The buses run on M6 over the macro rows. | First routed run (no global-     |
 |       | AND-OR trees at the inner end of each        |          | The read stations hold zero when idle,   | route overflow). Bus plan check  |
 |       | quadrant put 1,960 wires through one cut.    |          | so the select is an OR chain that meets  | on the routed design: every      |
-|       |                                              |          | at the row centre, and every cut carries | segment has positive slack, 23   |
-|       |                                              |          | one 384-bit bus.                         | of 91 fail on station placement. |
+|       |                                              |          | at the row centre, and every cut carries | segment has positive slack, and  |
+|       |                                              |          | one 384-bit bus.                         | all 91 pass on R16 (run 17).     |
+|       |                                              |          |                                          | Before the station regions 23 of |
+|       |                                              |          |                                          | 91 failed on station placement.  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B4    | The plan named no clock latency outside the  | serious  | The port budgets count from the mean     | make clock-report on the routed  |
 |       | block, so the port delays counted from the   |          | clock arrival at the block's registers,  | design prints the window for     |

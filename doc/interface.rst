@@ -478,19 +478,19 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R14, which prints the range for each interface.
+on the routed run R16 (run 17), which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
 =======  ===========  ===============  ===============  ===================================
-SS       407.5        301.5            460.2            AXI input hold, interrupt hold
-TT       314.7        260.8            345.0            AXI input hold, AXI output hold
-FF       265.9        237.0            289.2            AXI input hold, AXI output hold
+SS       403.9        305.0            459.2            AXI input hold, interrupt hold
+TT       311.1        263.5            345.7            AXI input hold, AXI output hold
+FF       262.2        238.0            288.8            AXI input hold, AXI output hold
 =======  ===========  ===============  ===============  ===================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
-interface fails: AXI inputs miss hold by about 237 ps at FF, and the AXI
-outputs miss setup by about 186 ps at SS (R14). The SoC clock tree
+interface fails: AXI inputs miss hold by about 238 ps at FF, and the AXI
+outputs miss setup by about 190 ps at SS (R16). The SoC clock tree
 must reach the router within the window at every corner. The figures move
 with every change of the block's clock tree and must be agreed with the SoC
 owner. They have not been agreed yet.
@@ -500,8 +500,8 @@ owner. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL. The figures of sections 8.2 to 8.4 come from the routed run R14,
-whose views passed all three checks (run 15).
+the RTL. The figures of sections 8.2 to 8.4 come from the routed run R16,
+whose views passed all three checks (run 17).
 
 =============================  ==================================================
 File                           Content
@@ -552,15 +552,16 @@ each file. They are the same in both modes.
 =======  =====================  =====================
 Corner   ``clk`` early, late    ``ring_clk`` early, late
 =======  =====================  =====================
-SS       380.2 ps, 434.8 ps     186.7 ps, 214.8 ps
-TT       292.7 ps, 336.7 ps     156.0 ps, 178.8 ps
-FF       247.8 ps, 284.0 ps     140.6 ps, 160.6 ps
+SS       376.8 ps, 430.9 ps     187.4 ps, 215.7 ps
+TT       290.5 ps, 331.8 ps     156.8 ps, 179.6 ps
+FF       245.0 ps, 279.4 ps     141.3 ps, 161.5 ps
 =======  =====================  =====================
 
 A number carries no reconvergence credit for the clock path that the port
 register shares with the reference register. With the netlist and the SPEF of
-its corner, the hand-off SDC therefore gives port slacks up to 31.0 ps (SS),
-34.3 ps (TT) and 31.8 ps (FF) below the block's sign-off, and never above it.
+its corner, the hand-off SDC therefore gives port slacks up to 30.5 ps (SS),
+33.9 ps (TT) and 31.3 ps (FF) below the block's sign-off, and never above it
+(R16).
 The files keep the drivers, loads, derates and exceptions of the block's
 constraints, and the clocks are propagated.
 
@@ -588,8 +589,8 @@ net at once, where the routed net hides part of it behind the wire resistance.
 The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
 ``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
 routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R14 the largest difference is 4.7 ps at SS, 4.9 ps
-at TT and 4.7 ps at FF.
+between table points. On R16 the largest difference is 4.6 ps at SS, 4.9 ps
+at TT and 4.3 ps at FF (run 17).
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -611,7 +612,7 @@ Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 --------
 
 Every signal pin lies on the edge planned in section 1, as the table below
-gives it for the routed run R14. The exact shape of each pin is in the
+gives it for the routed run R16. The exact shape of each pin is in the
 abstract view.
 
 .. include:: pins.rst
@@ -628,10 +629,11 @@ an ideal supply along its whole length. The block routes no signal above M7,
 so M8 and M9 over the block carry only the grid.
 
 The 3% static IR drop of the specification belongs to the block's own grid,
-from its M9 pins to the cell rails. On R14 the block's own drop is 3.06% on
-VDD, over that share and open, and 2.12% on VSS (run 15). The same grid gave
-1.15% and 1.39% on R13 (run 12). The drop of the SoC grid and its bumps down
-to the block's M9 straps adds to it and is the SoC's to budget.
+from its M9 pins to the cell rails. On R16 the block's own drop is 1.15% on
+VDD and 1.78% on VSS (run 17), within that share. R14, whose grid left one
+rail end fed from one side only, gave 3.06% and 2.12% (run 15). The drop of
+the SoC grid and its bumps down to the block's M9 straps adds to it and is the
+SoC's to budget.
 
 8.7 Resets and the ring
 -----------------------
@@ -654,15 +656,15 @@ while one is in service gets an error response, and a third is dropped (section
 The block has 16 scan chains of muxed scan flops, stitched by placement. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
 (``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
-length inverts. The chains are listed below for R14.
+length inverts. The chains are listed below for R16.
 
-=======  ============  =========  ==============================
-Chain    Clock         Flops      Ports
-=======  ============  =========  ==============================
-0 to 11  ``clk``       2,007      ``scan_in[n]``, ``scan_out[n]``
-12 to 14 ``clk``       2,006      ``scan_in[n]``, ``scan_out[n]``
-15       ``ring_clk``  369        ``scan_in[15]``, ``scan_out[15]``
-=======  ============  =========  ==============================
+========  ============  =========  ==================================
+Chain     Clock         Flops      Ports
+========  ============  =========  ==================================
+0 to 11   ``clk``       2,007      ``scan_in[n]``, ``scan_out[n]``
+12 to 14  ``clk``       2,006      ``scan_in[n]``, ``scan_out[n]``
+15        ``ring_clk``  369        ``scan_in[15]``, ``scan_out[15]``
+========  ============  =========  ==================================
 
 The clock gates pass the clock while ``scan_en`` is 1, and ``scan_en`` must be
 0 in ``func`` mode. The chains were shifted through in simulation of the
@@ -672,7 +674,7 @@ routed netlist (``make scan-shift-routed``). No test patterns are delivered.
 ---------
 
 The block draws 299.1 mW at TT in the sustained workload (``workload`` run,
-whole sign-off run 15 on R14), 0.43 A on each rail at 0.7 V. The SRAMs take
+whole sign-off run 17 on R16), 0.43 A on each rail at 0.7 V. The SRAMs take
 127.2 mW of it by the specification's estimate per macro, so the figure is an
 estimate too. The activity comes from a simulation without cell delays, which
 leaves glitch power out.

@@ -901,32 +901,36 @@ The builder placed the same tree whether the flow gave it the clock wire
 values of M4 and M5 or those of M6 and M7 (run 08).
 
 The insertion delay from the corner pin is budgeted by part of the clock
-path as follows. The measured columns are the routed runs R13 and R14 at SS,
-each split along the path of its latest register (``make clock-report``).
-R14 holds the bank stations near their banks during global placement
-(section 9.4). The routing row is the change of the latest arrival from the
-tree stage to the routed layout.
+path as follows. The measured columns are the routed runs R13, R14 and R16
+at SS, each split along the path of its latest register (``make
+clock-report``). R14 holds the bank stations near their banks during global
+placement (section 9.4), and R16 has the placement and tree settings of R14
+with the grid of section 9.7. The routing row is the change of the latest
+arrival from the tree stage to the routed layout; it was not measured on
+R16.
 
-==========================================  ========  ====================  ====================
-Part                                        Budget    R13 at SS             R14 at SS
-==========================================  ========  ====================  ====================
-Port driver and trunk, pin to centre        165       162.3                 158.5
-H-tree, centre to tap output                55        51.6                  49.9
-Tap output to clock gate                    75        148.7 (3 buffers)     123.9 (3 buffers)
-Clock gate                                  25        37.9                  25.2
-Behind the gate                             40        82.0 (2 buffers)      81.8 (2 buffers)
-Routing over the tree-stage estimate        20        (within the above)    16.3 (within the
-                                                                            above)
-Total (specification's limit)               380       482.6                 439.3
-==========================================  ========  ====================  ====================
+==========================================  ========  ==================  ==================  ==================
+Part                                        Budget    R13 at SS           R14 at SS           R16 at SS
+==========================================  ========  ==================  ==================  ==================
+Port driver and trunk, pin to centre        165       162.3               158.5               158.6
+H-tree, centre to tap output                55        51.6                49.9                49.7
+Tap output to clock gate                    75        148.7 (3 buffers)   123.9 (3 buffers)   113.1 (3 buffers)
+Clock gate                                  25        37.9                25.2                20.5
+Behind the gate                             40        82.0 (2 buffers)    81.8 (2 buffers)    96.0 (2 buffers)
+Routing over the tree-stage estimate        20        (within the above)  16.3 (within the    not measured
+                                                                          above)
+Total (specification's limit)               380       482.6               439.3               437.7
+==========================================  ========  ==================  ==================  ==================
 
 The trunk, the H-tree and the gate meet their parts. Between the tap and the
 register the latest path of R14 takes 230.9 ps against 140, through five
-buffers, three above its clock gate and two behind it. The budget leaves room
-for two buffer levels between the tap and the gate and none behind it. In
-R14 the skew grows from 26.6 ps at the tree stage to 54.2 ps routed at SS,
-since routing moves the latest registers 16.3 ps later and the earliest
-11.3 ps earlier than the tree-stage estimate. Skew must stay within 60 ps with the SRAM clock pins included.
+buffers, three above its clock gate and two behind it, and that of R16
+229.6 ps through the same five levels. The budget leaves room for two buffer
+levels between the tap and the gate and none behind it. In R14 the skew
+grows from 26.6 ps at the tree stage to 54.2 ps routed at SS, since routing
+moves the latest registers 16.3 ps later and the earliest 11.3 ps earlier
+than the tree-stage estimate; in R16 it grows from 26.0 ps at the tree stage
+(the flow's summary) to 59.0 ps routed. Skew must stay within 60 ps with the SRAM clock pins included.
 
 ``ring_clk`` drives only the ring node, which is placed beside the CSR file
 near the middle of the band. One ``BUFx24`` at the centroid of its 369 flops
@@ -989,16 +993,20 @@ R9      1.2 um at 10.8 um, 2 rows   3,626           4.14/4.10%
 R10     0.544 um at 5.4 um, full    17,885          1.15/1.49%
 R13     0.544 um at 5.4 um, full    17,885          1.15/1.39%
 R14     0.544 um at 5.4 um, full    17,885          **3.06**/2.12%
+R16     0.544 um at 5.4 um, full    17,885          1.15/1.78%
 ======  ==========================  ==============  ============
 
 The drops are the sign-off's static analysis with the supplies ideal at the
 M9 pin shapes (run 05 for R8, the IR check alone for R9 and R10, the whole
-sign-off run 12 for R13, run 15 for R14). The worst points lie at the block
-map SRAMs on the north edge of the centre, (309.7, 243.4 um) for VDD and
+sign-off run 12 for R13, run 15 for R14 and run 17 for R16). The worst points
+lie at the block map SRAMs on the north edge of the centre, (309.7, 243.4 um) for VDD and
 (318.1, 243.8 um) for VSS in R13. In R14 the VDD drop breaks the limit at the
 west end of row 808 (316.9, 220.6 um), where the row starts beside a macro
-and two clock leaf buffers sit at the end of the rail. The SRAM power is the
-specification's estimate, so the figures are estimates too.
+and two clock leaf buffers sit at the end of the rail. In R16, whose grid
+feeds that rail end (below), the worst VDD point is again the block map SRAM
+at (309.7, 243.4 um), and the worst VSS point the west end of the VSS rail
+one rail below, (316.9, 220.3 um). The SRAM power is the specification's
+estimate, so the figures are estimates too.
 
 Rails are fed from the M5 straps, and a rail piece that starts beside a macro
 is fed from one side only. In R14 the core straps stopped at the macro grid's
@@ -1015,6 +1023,8 @@ map SRAM g_macro[3]: the strap at x 318.06 um runs on to y 220.61 um and one
 via stack feeds the rail, after which VDD rail ends lie at most 5.13 um from
 a feed. A narrower halo round every macro (run 16) also met the check but
 moved every macro strap, and detailed routing then did not converge.
+R16 is built with this grid, and its whole sign-off passed the IR drop at
+1.15% on VDD and 1.78% on VSS (run 17).
 
 ================
 10. Verification
@@ -1076,29 +1086,29 @@ exercise the AXI manager and the ring node on their own.
 ===========
 
 The targets and the measured results are listed below, each from the run
-named beside it. R14 is the closing routed run of the flow, with its ECO
-stage, and run 15 built it from a clean checkout and ran its whole sign-off
+named beside it. R16 is the closing routed run of the flow, with its ECO
+stage, and run 17 built it from a clean checkout and ran its whole sign-off
 and the project's own checks. Figures in bold miss their target.
 
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
 =======================================  ==========================  ==========================================
-Setup slack, func, SS                    >= 0 ps                     +23.0 ps (run 15)
-Hold slack, func, FF                     >= 0 ps                     +13.7 ps (run 15)
-Setup and hold, shift                    >= 0 ps                     +6.12 ns, +13.7 ps (run 15)
-Core clock skew, SS                      <= 60 ps                    54.2 ps (R14, run 15)
-Core insertion delay from corner pin     <= 380 ps                   **439.3 ps** at SS (R14, run 15)
-SLVT share of cells                      <= 32%                      9.3% (R14)
-Utilization at RTL freeze                56%                         55.7% placed (R14)
-Static IR drop a rail                    <= 3%                       **3.06% VDD**, 2.12% VSS (run 15), estimates
+Setup slack, func, SS                    >= 0 ps                     +20.5 ps (run 17)
+Hold slack, func, FF                     >= 0 ps                     +7.9 ps (run 17)
+Setup and hold, shift                    >= 0 ps                     +6.11 ns, +7.9 ps (run 17)
+Core clock skew, SS                      <= 60 ps                    59.0 ps (R16, run 17)
+Core insertion delay from corner pin     <= 380 ps                   **437.7 ps** at SS (R16, run 17)
+SLVT share of cells                      <= 32%                      9.1% (R16, run 17)
+Utilization at RTL freeze                56%                         55.7% placed (R16, run 17)
+Static IR drop a rail                    <= 3%                       1.15% VDD, 1.78% VSS (run 17), estimates
 Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          5 cycles, store unit testbench
 Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          4 cycles, store unit testbench
 Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload`` and ``capacity``
-Standard cells                           about 82,000 (estimate)     86,004 synthesized, 129,426 routed (R14)
-Routed stations match the bus plan       every bank bus              91 of 91 segments (R14, run 15)
-Station segment slack                    > 0 ps                      worst +16.5 ps (R14)
-Testbench runs                           all 10 pass                 10 of 10 (run 15), ``capacity`` passes
-No unknown control output after reset    four-state simulation       9 of 9 outputs known (R14)
-Scan shift through every chain           16 chains                   16 of 16 (R14 routed netlist)
-Routed netlist equal to the RTL          equivalence proved          proved (R14, run 15)
+Standard cells                           about 82,000 (estimate)     86,004 synthesized, 128,718 routed (R16)
+Routed stations match the bus plan       every bank bus              91 of 91 segments (R16, run 17)
+Station segment slack                    > 0 ps                      worst +11.0 ps (R16, run 17)
+Testbench runs                           all 10 pass                 10 of 10 (run 17), ``capacity`` passes
+No unknown control output after reset    four-state simulation       9 of 9 outputs known (run 17)
+Scan shift through every chain           16 chains                   16 of 16 (R16 routed netlist, run 17)
+Routed netlist equal to the RTL          equivalence proved          proved (R16, run 17)
 =======================================  ==========================  ==========================================
