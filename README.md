@@ -10,41 +10,41 @@ ASAP7 block with 46 SRAM macros, a 1.2 GHz core clock, an AXI4 manager to DRAM a
 
 ![Routed layout: M6 (blue) and M7 (pink) over the bank rows](doc/layout_routed.png)
 
-The block is **not signed off**. Release 1.0 was built from commit `3472a79` by
-`make signoff` on a clean checkout with an empty build folder (run 15). Its whole
-sign-off ended SIGNOFF FAIL: 26 checks passed, the static IR drop of VDD failed at
-3.06% against 3%, and the mutant score stayed open at 23 of 30 caught against 26. Of
-the project's own checks, the clock report misses the insertion target (439.3 ps at SS
-against 380). Each miss stands in `signoff/pending` with its figure, its cause and the
-attempts made at it.
+The block is **not signed off**. Version 1.1 was built from commit `dac4e90` by
+`make signoff` on a clean checkout with an empty build folder (run 17, layout R16). Its
+whole sign-off ended SIGNOFF OPEN: 27 checks passed, the static IR drop among them
+(1.15% VDD, 1.78% VSS), and the mutant score stayed open at 23 of 30 caught against 26.
+Of the project's own checks, the clock report misses the insertion target (437.7 ps at
+SS against 380). Both misses stand in `signoff/pending` with their figures, causes and
+the attempts made at them.
 
 ## Targets and results
 
-All figures come from the closing run R14, built and checked by run 15 (`make signoff`
-from a clean checkout of commit `3472a79`: the flow, `signoff run
+All figures come from the closing run R16, built and checked by run 17 (`make signoff`
+from a clean checkout of commit `dac4e90`: the flow, `signoff run
 signoff/oruro_pgo.toml --record` and the project's own checks on the same database). The
 runs are recorded in `runs/`.
 
-| Target | Limit | Measured on R14 | Run |
+| Target | Limit | Measured on R16 | Run |
 |---|---|---|---|
-| Setup slack, func, SS, 5% OCV | >= 0 ps | +23.0 ps (flow's own extraction +11.5 ps) | sign-off, run 15 |
-| Hold slack, func, FF | >= 0 ps | +13.7 ps (flow's own extraction +16.1 ps) | sign-off, run 15 |
-| Setup and hold, shift mode | >= 0 ps | +6.12 ns setup at SS, +13.7 ps hold at FF | sign-off, run 15 |
-| Core clock skew | <= 60 ps | 54.2 ps SS, 51.5 ps TT, 51.4 ps FF (R13: 75.9 ps SS) | `make clock-report`, run 15 |
-| Core insertion from the corner pin | <= 380 ps | **439.3 ps** SS, 344.3 ps TT, 294.7 ps FF (R13: 482.6 ps SS) | `make clock-report`, run 15 |
-| SLVT share of cells | <= 32% | 9.3% | `make clock-report`, run 15 |
-| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage |
-| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 15 |
-| Static IR drop per rail | <= 3% | **3.06% VDD**, 2.12% VSS (R13: 1.15% and 1.39%); estimates, since the SRAM power is the specification's figure per macro | sign-off, run 15 |
-| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics | `make store-latency`, `make bus-plan`, run 15 |
-| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack | `make store-latency`, `make bus-plan`, run 15 |
-| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +16.5 ps (R13: 68 of 91) | `make bus-plan`, run 15 |
-| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 2 x 108.0 in the 256-pose job | bench, `make full-job`, run 15 |
-| Standard cells | about 82,000 (estimate) | 86,004 synthesized; 129,426 routed with tree, repair, hold and scan buffers | synthesis, ECO stage |
-| Router DRC markers | 0 | 0 | `make check-route`, run 15 |
-| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 15 |
-| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09) | sign-off, run 15 |
-| Hand-off views against the flat design | within 12 ps | 4.9 ps worst port slack difference | `make handoff-check`, run 15 |
+| Setup slack, func, SS, 5% OCV | >= 0 ps | +20.5 ps (flow's own extraction +11.0 ps) | sign-off, run 17 |
+| Hold slack, func, FF | >= 0 ps | +7.9 ps (flow's own extraction +11.6 ps) | sign-off, run 17 |
+| Setup and hold, shift mode | >= 0 ps | +6.11 ns setup at SS, +7.9 ps hold at FF | sign-off, run 17 |
+| Core clock skew | <= 60 ps | 59.0 ps SS, 54.7 ps TT, 52.8 ps FF (R14: 54.2 ps SS) | `make clock-report`, run 17 |
+| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS) | `make clock-report`, run 17 |
+| SLVT share of cells | <= 32% | 9.1% | `make clock-report`, run 17 |
+| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 17 |
+| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 17 |
+| Static IR drop per rail | <= 3% | 1.15% VDD, 1.78% VSS (R14: 3.06% and 2.12%); estimates, since the SRAM power is the specification's figure per macro | sign-off, run 17 |
+| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics | `make store-latency`, `make bus-plan`, run 17 |
+| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack | `make store-latency`, `make bus-plan`, run 17 |
+| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +11.0 ps | `make bus-plan`, run 17 |
+| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 2 x 108.0 in the 256-pose job | bench, `make full-job`, run 17 |
+| Standard cells | about 82,000 (estimate) | 86,004 synthesized; 128,718 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 17 |
+| Router DRC markers | 0 | 0 | `make check-route`, run 17 |
+| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 17 |
+| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09) | sign-off, run 17 |
+| Hand-off views against the flat design | within 12 ps | 4.9 ps worst port slack difference | `make handoff-check`, run 17 |
 
 The die is 529.20 x 266.76 um; the core is 524.88 x 262.44 um (137,750 um2), 2:1 with
 the long side east-west, which gives the specification's 56% after placement. `LANES`
@@ -60,65 +60,71 @@ Closed:
 - the bit-exact reference model and its generated cases, and the full RTL with all 46
   macros;
 - the top-level testbench: ten runs within the 40 s budget, all passing, with coverage
-  of 99.58% of lines and 98.63% of branches, and a run at full capacity outside it
+  of 99.58% of lines and 98.63% of branches (run 09; the sign-off's coverage check
+  passed 17 of 17 items in run 17), and a run at full capacity outside it
   (`make full-job`: 256 poses, 1,020 stored blocks, 1,820,176 cycles, bit-exact);
 - constraints of both modes; the flow from synthesis through the floorplan, the M8/M9
-  grid, scan swap and stitching of 16 chains, placement with the bank stations held
-  near their banks, the clock trunk and H-tree, routing and a two-round ECO stage on
-  the routed database, with no router DRC marker, and the GDS;
-- in sign-off run 15: lock, size, structure, design, bench, coverage, equivalence, RTL
+  grid with every rail end fed within one strap pitch, scan swap and stitching of 16
+  chains, placement with the bank stations held near their banks, the clock trunk and
+  H-tree, routing and a two-round ECO stage on the routed database, with no router DRC
+  marker, and the GDS;
+- in sign-off run 17: lock, size, structure, design, bench, coverage, equivalence, RTL
   and gate-level simulation, DRC, LVS, crossings, grid, electrical, parasitics, slack in
   both modes at every corner, corners, placement, power, macros, exceptions, clocks,
-  SDC, routing and goals, and the VSS item of the IR drop; `runs/signoff.csv` holds its
-  18 figures;
-- on R14, in the same run: the routed netlist proved equal to the RTL, the scan shift
+  SDC, static IR drop of both rails, routing and goals; `runs/signoff.csv` holds its 18
+  figures;
+- on R16, in the same run: the routed netlist proved equal to the RTL, the scan shift
   simulation of the routed netlist (16 of 16 chains), the four-state reset test, the
   floorplan and scan check, the routed design check, the bus plan (91 of 91 segments),
   the clock skew target at every corner, the bank latencies of the store testbench,
   the full-capacity job, and the hand-off views with their three checks;
-- CI (`.ci/run`) passed all 12 steps on a clean clone of the release commit `3472a79`
-  (43 minutes, beside the release run on the same machine) and again on `8283a9c`
-  (34.7 minutes), which adds the documents, records, `runs/signoff.csv`,
-  `signoff/pending`, the layout pictures and two make targets that write documents.
-  Later commits change only documents, records and `signoff/pending`.
+- CI (`.ci/run`) passed all 12 steps on a clean clone of commit `dac4e90`, the commit of
+  run 17 (24 minutes, beside run 17 on the same machine). Later commits change only
+  documents, records, `runs/signoff.csv`, `signoff/pending`, the routed picture and the
+  default run name of the two make targets that write documents.
 
 Open, each with its figure in `signoff/pending`:
 
-- IR drop of VDD, 3.06% (21.4 mV) against 3% in run 15, where the same grid gave 1.15%
-  on R13. The worst point is the west end of row 808, below the block map SRAMs,
-  where two clock leaf buffers sit. The M5 strap nearest to it stops at the macro's
-  halo, so that rail end is fed from one side only, 12.4 um away. No fix has been
-  tried yet;
 - mutants: 23 of 30 caught against 26. No survivor changes any output in the bench runs,
   idle cycles and the cycles after each reset included. Six cannot reach an output in a
   job the specification allows, and one only delays a column's start, for which the
   specification gives no time (run 09);
-- clock insertion, 439.3 ps at SS against 380: trunk and H-tree meet their budget, but
-  the path from a tap to the latest register takes 230.9 ps against 140, through three
-  buffer levels above its clock gate and two behind it. The tree settings of runs 04
-  and 07, and three attempts at the leaf structure and the clock net layers in run 08
-  (the tree builder's gate copies, clones of every gate by location, clock nets held
-  to one layer pair) did not meet it. The station regions (runs 13 and 14) took 43.3 ps
-  off R13;
+- clock insertion, 437.7 ps at SS against 380 (run 17): trunk and H-tree meet their
+  budget, but the path from a tap to the latest register takes 229.6 ps against 140,
+  through three buffer levels above its clock gate and two behind it. The tree settings
+  of runs 04 and 07, and three attempts at the leaf structure and the clock net layers
+  in run 08 (the tree builder's gate copies, clones of every gate by location, clock
+  nets held to one layer pair) did not meet it. The station regions (runs 13 and 14)
+  took 43.3 ps off R13;
 - the SoC clock latency on the AXI and interrupt ports: the port budgets count from the
   block's mean clock arrival, and the window of SoC latency in which the interface
-  meets (SS 301.5 to 460.2 ps on R14) is in the integration notes of
+  meets (SS 305.0 to 459.2 ps on R16) is in the integration notes of
   `doc/interface.rst` but not yet agreed with the SoC owner. It is not a sign-off item.
+
+Closed since release 1.0: the static IR drop of VDD (3.06% in run 15). One rail end of
+R14 was fed from one side only, 12.4 um from its nearest via stack, because an M5 strap
+stopped at a block map SRAM's halo. The grid stage now checks every rail end against
+its nearest feed and builds the grid again with a narrower halo round the macros that
+cut a strap short (runs 16 and 17, section 9.7 of the specification).
 
 Known weaknesses: the kit's SRAM models OR each write into the old word, so the
 sign-off bench runs them only on jobs that write a word once; the full-capacity run
 uses the project's own SRAM models (`tb/pgo_tb_sram.sv`) and runs on the RTL only.
 The centre of the band is congested (10,007 of the route stage's 11,095 congestion
-markers lie in a 60 x 100 um area there), so the ECO holds the nets it routes again to
-a length. Hold buffers protect logic gates in front of flops on functional paths, from
-the skew between gated trees.
+markers lie in a 60 x 100 um area there, counted on R14), so the ECO holds the nets it
+routes again to a length, and the route stage routes the nets of any marker left after
+detailed routing again; that step had no marker to mend in run 17 and has not yet run
+on one. The clock skew at SS, 59.0 ps, leaves 1.0 ps against 60. Hold buffers protect
+logic gates in front of flops on functional paths, from the skew between gated trees.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit `3472a79`, built and checked by `make signoff` from a clean
-checkout (run 15). It is not signed off: the VDD IR drop, the mutant score and the
-clock insertion target are open, as listed above. `signoff run --release` was not run, since items are
-open.
+Version 1.1 is commit `dac4e90`, built and checked by `make signoff` from a clean
+checkout (run 17). It is not signed off: the mutant score and the clock insertion target
+are open, as listed above. `signoff run --release` was not run, since an item is open.
+
+Version 1.0 was commit `3472a79`, built and checked by run 15, with the VDD IR drop open
+as well.
 
 ## Hand-off
 
