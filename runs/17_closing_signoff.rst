@@ -209,6 +209,30 @@ The clock report's parts of the latest sink's insertion at SS, in ps:
    FF       102.2    30.8    79.1    12.1    65.1       3       2 u_array.g_collect_row[5].g_collect_elem[1].collect_reg[4]$_DFF_P_/CLK
    clock gates 462, at most 675 sinks behind one
 
+The routed cells of R16 by class (``make cell-growth``, run on this build
+after the sign-off) are listed below. Growth is counted without fill; the
+hold buffers are split by what they stand in front of.
+
+.. code-block:: text
+
+   synthesized cells          86004
+   class                      cells of growth
+   logic                      84955     -2.1%
+   tap                         8038     15.8%
+   clock_tree                  2847      5.6%
+   hold                       17354     34.2%
+   repair                     23603     46.5%
+   port                           5      0.0%
+   growth without fill        50798
+
+   hold buffers before        cells
+   SRAM wd_in                  4318
+   flop SI                     3368
+   flop D                      1337
+   logic gate                  7932
+   other (SRAM addr, ce, we;    399
+   several loads)
+
 5. Before and after
 ===================
 
