@@ -209,6 +209,26 @@ The clock report's parts of the latest sink's insertion at SS, in ps:
    FF       102.2    30.8    79.1    12.1    65.1       3       2 u_array.g_collect_row[5].g_collect_elem[1].collect_reg[4]$_DFF_P_/CLK
    clock gates 462, at most 675 sinks behind one
 
+The routing level is the change from the tree stage's estimate to the routed
+layout. ``make clock-report`` was run again after the sign-off on this
+build's tree-stage database (``CLOCK_DB=build/flow/cts/cts.odb``, placement
+estimate of the wires), and gives, in ps:
+
+=======  ==================  ==================  ===============  ============
+Corner   Tree stage min/max  Routed min/max      Latest, routing  Skew, tree
+                                                                  to routed
+=======  ==================  ==================  ===============  ============
+SS       396.4 / 423.0       378.7 / 437.7       +14.7            26.6 to 59.0
+TT       313.5 / 340.0       285.9 / 340.6       +0.6             26.6 to 54.7
+FF       267.7 / 298.3       236.5 / 289.3       -9.0             30.6 to 52.8
+=======  ==================  ==================  ===============  ============
+
+At the tree stage the latest sink is an RHS memory SRAM's clock pin, which
+sits behind no clock gate; routed, it is a collect register of the FMA array.
+Routing makes the earliest sinks 17.7 to 31.2 ps earlier and so raises the
+skew by 22.2 to 32.4 ps, while the latest arrival moves by less than the
+routing budget of 20 ps at each corner.
+
 The routed cells of R16 by class (``make cell-growth``, run on this build
 after the sign-off) are listed below. Growth is counted without fill; the
 hold buffers are split by what they stand in front of.
