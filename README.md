@@ -79,9 +79,11 @@ Closed:
   the clock skew target at every corner, the bank latencies of the store testbench,
   the full-capacity job, and the hand-off views with their three checks;
 - CI (`.ci/run`) passed all 12 steps on a clean clone of commit `dac4e90`, the commit of
-  run 17 (24 minutes, beside run 17 on the same machine). Later commits change only
-  documents, records, `runs/signoff.csv`, `signoff/pending`, the routed picture and the
-  default run name of the two make targets that write documents.
+  run 17 (24 minutes, beside run 17 on the same machine), and again on `de9566d`
+  (26.7 minutes), which adds the documents, records, `runs/signoff.csv`,
+  `signoff/pending`, the routed picture and the default run name of the two make
+  targets that write documents. Later commits change only the specification, run
+  records and this README.
 
 Open, each with its figure in `signoff/pending`:
 
