@@ -5,6 +5,11 @@
 include = "signoff/oruro_pgo.limits.toml"
 design  = "design.json"
 
+# Each mutant's equivalence proof gets 20 s of CPU by default, which ends with
+# no answer on a design of this size, so every tool's time-out is raised ten
+# times.
+patience = 10
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
