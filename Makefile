@@ -492,18 +492,24 @@ ci:
 
 cts: $(CTS_DIR)/cts.odb
 
+# CLOCK_TREE = sinks builds the tree from the sink locations (flow/cts_sinks.tcl)
+# in place of the trunk, H-tree and builder trees. Give it a FLOW_DIR of its own.
+CLOCK_TREE ?= trunk
+export CLOCK_TREE
+CTS_SCRIPT := $(if $(filter sinks,$(CLOCK_TREE)),flow/cts_sinks.tcl,flow/cts.tcl)
+
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(FUNC_SDC) flow/cts.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(FUNC_SDC) $(CTS_SCRIPT) flow/clock_wires.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
-	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_INPUT=$(PLACE_DIR)/place.odb $(PNR_RUN) flow/cts.tcl)
+	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_INPUT=$(PLACE_DIR)/place.odb $(PNR_RUN) $(CTS_SCRIPT))
 
 # ---- routing --------------------------------------------------------------
 
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+	$(call stamp,$(CTS_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/nets.tcl flow/clock_wires.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/cts.odb $(PNR_RUN) flow/route.tcl)

@@ -6,7 +6,14 @@ source flow/settings.tcl
 source flow/reports.tcl
 source $::env(PNR_HOOKS)
 source flow/nets.tcl
+source flow/clock_wires.tcl
 set out_dir $::env(STAGE_DIR)
+
+# The tree built from the sinks has its nets above the leaves estimated with
+# their own wire values, which the global route estimate does not know.
+proc clock_estimate {} {
+    if {$::env(CLOCK_TREE) eq "sinks"} { clock_wire_models }
+}
 
 # ---- design ---------------------------------------------------------------
 
@@ -38,6 +45,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustm
 global_route -congestion_report_file $out_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+clock_estimate
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -50,6 +58,7 @@ check_placement -verbose
 
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
+clock_estimate
 stage_report global_route $out_dir
 file rename -force $out_dir/summary.rpt $out_dir/global_route.rpt
 

@@ -82,6 +82,40 @@ set clock_max_skew         20.0
 set clock_max_slew         70.0
 set hold_margin            10.0
 
+# ---- clock tree from the sinks (CLOCK_TREE = sinks) ------------------------
+
+set sinks_trunk_step       240.0
+set clock_centre_cell      BUFx24_ASAP7_75t_SL
+set clock_wire_resistance  0.0039
+set clock_wire_capacitance 0.175
+set clock_net_resistance   0.0119
+set clock_net_capacitance  0.176
+set clock_sram_weight      50
+set clock_branch_cell      BUFx24_ASAP7_75t_SL
+set clock_tap_cell         BUFx24_ASAP7_75t_SL
+set clock_tap_weight_max   1200
+set clock_tap_box_max      70.0
+set clock_drive_leaves_max 8
+set clock_leaf_weight_max  24
+set clock_leaf_box_max     20.0
+set clock_gate_cells       {ICGx1_ASAP7_75t_SL 4 ICGx4_ASAP7_75t_SL 12 ICGx8DC_ASAP7_75t_SL 1e9}
+set clock_drive_cells      {BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 16 BUFx12f_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1e9}
+set clock_leaf_cells       {BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 16 BUFx12f_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1e9}
+set clock_branches         8
+set clock_tap_fanout_max   8
+set clock_gate_leaves_max  12
+set clock_small_gate_leaves 4
+set clock_centre_gate_leaves 8
+set clock_drive_gates_max  8
+set clock_gate_sizes       [lmap size {1 2 3 4 5 5p33DC 6p67DC 8DC} { format ICGx%s_ASAP7_75t_SL $size }]
+set clock_drive_sizes      [lmap size {2 3 4 5 6f 8 10 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
+set clock_tap_sizes        [lmap size {8 10 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
+set clock_leaf_sizes       [lmap size {3 4 5 6f 8 10 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
+set clock_balance_slew_max 65.0
+set clock_balance_quantile 0.99
+set clock_balance_margin   6.0
+set clock_pad_early       15.0
+
 # ---- routing --------------------------------------------------------------
 
 set route_layer_adjustment 0.25

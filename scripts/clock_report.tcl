@@ -125,7 +125,10 @@ if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "SPEF [file tail $spef_file]"
 } else {
+    source flow/settings.tcl
+    source flow/clock_wires.tcl
     estimate_parasitics -placement
+    if {$::env(CLOCK_TREE) eq "sinks"} { clock_wire_models }
     set parasitics "placement estimate (set_wire_rc, set_layer_rc)"
 }
 
@@ -190,7 +193,7 @@ if {$propagated} {
             dict set marks gate_in  [arrival_at [sta::db_to_sta_pin $input]]
         } elseif {[string match clk_tap_* $name]} {
             dict set marks tap [arrival_at [sta::db_to_sta_pin $driver]]
-        } elseif {[string match clk_branch_* $name]} {
+        } elseif {[string match clk_half_* $name] || [string match clk_branch_* $name]} {
             dict set marks centre [arrival_at [sta::db_to_sta_pin $input]]
         } elseif {![string match clk_trunk* $name] && ![string match clk_root* $name]} {
             dict incr depth [expr {$gated ? "above_gate" : "behind_gate"}]
