@@ -144,3 +144,61 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | an interrupt flop needed 886 ps against      |          | and interrupt paths still meet, taken    | with the SoC owner.              |
 |       | 808 ps.                                      |          | from the routed block's slacks.          |                                  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+
+Clock tree plan
+===============
+
+A clock tree built from the sink locations, planned to replace the trunk,
+H-tree and builder trees of R16, was reviewed on its own before its first
+routed build, from the requirements and the plan alone. Cases C1 to C7 are
+its findings. The figures of the failing cases are the review's own
+estimates from the cell views and the plan's wire values. The tree was not
+adopted (section 9.6), and its layouts I, L and M of run 18 cover the
+findings that they measured.
+
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| Id    | Failing case                                 | Severity | Fix                                      | Covered by                       |
++=======+==============================================+==========+==========================================+==================================+
+| C1    | The plan gave no insertion budget by level.  | serious  | The budget of section 9.6 applies. The   | Run 18: layout I routed at       |
+|       | With every cell at its largest size the      |          | centre net was split by a buffer in each | 380.7 ps at SS, layout M at      |
+|       | latest register (bank 0) was estimated at    |          | half (layouts L and M). The small gates  | 378.0 ps at the tree stage.      |
+|       | 377 ps at SS, and the sizing target, a 99th  |          | kept their driver, since the tree stage  | Open with the clock insertion.   |
+|       | percentile, left about 15 leaves above it    |          | showed them 15 to 40 ps early without    |                                  |
+|       | with no bound. The review also held that a   |          | one.                                     |                                  |
+|       | small gate is not early and needs no driver. |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C2    | An SRAM clock pin weighs 50 against a leaf   | serious  | Each SRAM pin got a leaf of its own      | Run 18: the SRAM pins stayed     |
+|       | bound of 24, so its level was undefined. On  |          | behind a driver at its tap (layout M).   | among the earliest sinks of      |
+|       | the tap net it would arrive about 95 ps      |          | Nothing groups a bank's SRAM pins with   | layouts L and M. Open.           |
+|       | before the registers of its tap. Nothing     |          | its stations.                            |                                  |
+|       | kept a bank's SRAM pins and stations on one  |          |                                          |                                  |
+|       | branch.                                      |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C3    | Gates moved beside their tap are clocked     | moderate | None. The enable paths are timed with    | Run 18: layout I routed with no  |
+|       | 60 to 140 ps before their registers, and     |          | the propagated tree from the tree stage  | negative setup or hold slack at  |
+|       | the ICGx8DC enable setup is 83 ps, so an     |          | on, and repaired there.                  | the flow's extraction.           |
+|       | enable path has up to 138 ps less than a     |          |                                          |                                  |
+|       | register stage.                              |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C4    | Sizing for skew at SS alone leaves 15 to     | moderate | None. Skew was judged at SS, TT and FF.  | Run 18: skew of layout M at the  |
+|       | 22 ps between far and near branches at FF,   |          |                                          | tree stage 67.3, 51.0 and        |
+|       | as wire delay does not scale with cell       |          |                                          | 49.0 ps at SS, TT and FF.        |
+|       | delay. A short hop between eighths then      |          |                                          |                                  |
+|       | misses hold by about 20 ps.                  |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C5    | A long bus segment has its ends on different | moderate | None. The bus plan check times every     | Not run on the tree, which was   |
+|       | branches, so its clock OCV is 23 to 24 ps    |          | segment with the propagated clock on the | not adopted.                     |
+|       | against 20 in section 9.5, with no skew      |          | routed layout.                           |                                  |
+|       | term.                                        |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C6    | The leaf sizes are set on the placement      | moderate | The nets above the leaves took the wide  | Run 18: layout I read 52.3 ps of |
+|       | estimate, and small slowed leaves move 5 to  |          | and M6 wire values in the estimate, with | skew at the tree stage and 90.7  |
+|       | 7 ps after routing while large ones move     |          | a spanning-tree Elmore model from layout | routed. This is the cause that   |
+|       | 1 ps.                                        |          | L on.                                    | stopped the tree.                |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
+| C7    | The root was placed "below" a pin on the     | minor    | The width table of section 9.6 was       | Section 9.6.                     |
+|       | south edge, the trunk step read as exact,    |          | completed. The rest concerns the plan    |                                  |
+|       | the width table was incomplete, the clock    |          | that was not adopted.                    |                                  |
+|       | layers of 9.6 and 9.7 disagreed, and section |          |                                          |                                  |
+|       | 8 named an RVT gate.                         |          |                                          |                                  |
++-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

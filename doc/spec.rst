@@ -894,11 +894,23 @@ The hand-placed buffers and the nets from the pin to the taps are kept as
 placed, and timing repair does not size any cell of the clock network. The
 nets from the pin to the taps are routed on M6 and M7 with a wide rule of
 0.16 um width and 0.072 um spacing, because the kit's width table for these
-layers (0.032, 0.16 and 0.288 um) has no double width. The builder's nets
+layers (0.032, 0.16, 0.288, 0.416 and 0.544 um) has no double width. The builder's nets
 that reach no register also take M6 and M7. The nets at the registers may
 take any signal layer, and in R10 44% of their length lies on M2 and M3.
 The builder placed the same tree whether the flow gave it the clock wire
 values of M4 and M5 or those of M6 and M7 (run 08).
+
+The trunk repeater follows from the wide wire (3.9 ohm/um and 0.175 fF/um,
+extracted on the trunk of R16) and the ``BUFx16f`` view at SS, whose delay is
+21.3 ps plus 0.296 ps/fF of load at 40 ps input slew, with 2.34 fF of input
+capacitance. A stage of length L takes
+t(L) = 21.3 + 0.296 (0.175 L + 2.34) + 0.0039 L x 2.34 + 0.5 x 0.0039 x 0.175 L\ :sup:`2` ps.
+The delay per length is least at L = (2 (21.3 + 0.69) / 6.83e-4)\ :sup:`1/2` = 254 um,
+where it is 23.4 ps per 100 um, with a far-end slew under 50 ps. Steps of
+125 um, as in the trunk above, cost 27.9 ps per 100 um, and steps of 182 um
+(the 364 um trunk in two) 24.0 ps per 100 um, so two steps would save about
+14 ps. The trunk was measured at 158.6 ps from the pin to the centre on R16,
+of which 49 ps are the pin's driver and the root.
 
 The insertion delay from the corner pin is budgeted by part of the clock
 path as follows. The measured columns are the routed runs R13, R14 and R16
@@ -931,6 +943,29 @@ moves the latest registers 16.3 ps later and the earliest 11.3 ps earlier
 than the tree-stage estimate; in R16 it grows from 26.6 ps at the tree stage
 to 59.0 ps routed, since routing moves the latest registers 14.7 ps later and
 the earliest 17.7 ps earlier. Skew must stay within 60 ps with the SRAM clock pins included.
+
+A tree built from the sink locations was tried in run 18 and is not adopted.
+It places eight branch buffers and about 90 taps at the weighted centres of
+sink groups of bounded weight, box and fanout, moves every clock gate beside
+its tap, and sizes every level by timing on the placement estimate
+(``flow/cts_sinks.tcl``, built with ``CLOCK_TREE=sinks``). Its best routed
+layout reached 380.7 ps of insertion at SS, 57 ps below R16, but 90.7 ps of
+skew, since the sizing could not slow the early sinks of the largest gates
+and of the SRAMs within the slew limit, and the placement estimate read the
+long nets from the centre and from the gates 20 to 50 ps short. The table
+below sets its latest register (a pivot result register) against the same
+budget, at SS on its routed layout.
+
+==========================================  ========  ====================================
+Part                                        Budget    Sink tree at SS (run 18, layout I)
+==========================================  ========  ====================================
+Port driver and trunk, pin to centre        165       185.2 (centre net to eight branches)
+Centre to tap output                        55        92.4
+Tap output to clock gate                    75        1.5 (gate beside the tap)
+Clock gate                                  25        29.5
+Behind the gate                             40        72.1 (1 buffer)
+Total (specification's limit)               380       380.7
+==========================================  ========  ====================================
 
 ``ring_clk`` drives only the ring node, which is placed beside the CSR file
 near the middle of the band. One ``BUFx24`` at the centroid of its 369 flops
