@@ -249,6 +249,17 @@ successful one, because the last B response of STORE must arrive before done
 is reported. A START with P = 0 or P above 256 goes straight to DRAIN with
 CONFIG.
 
+The SRAMs are written only while a job runs, because no CSR or port reaches
+them. A macro is written when its chip enable and write enable are both high
+at a ``clk`` edge, and the write enable alone keeps its last value between
+accesses. No macro is written before the START that is taken or after the
+``clk`` edge at which the block returns to IDLE. This holds also when an error
+or ABORT ends the job while write-backs are on their way to the SRAMs. A core
+reset ends a running job, and a write already on its way can still land at the
+first three ``clk`` edges that sample ``rst_n`` low (two synchroniser edges
+and the reset edge, section 7). From the fourth edge on, no macro is written
+until the next START is taken.
+
 Edges are streamed from DRAM in every iteration and are never stored on the
 block. Every edge record is checked when it is reached. An edge with pose
 index i of P or more, a relative edge with j of P or more, a relative edge
