@@ -233,7 +233,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: test-model test-units bench mutants coverage cases full-job
+.PHONY: test-model test-units bench mutants coverage cases full-job sram-writes
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/
@@ -281,6 +281,11 @@ cases:
 # simulation, so it runs with the sign-off and not in the bench or in CI.
 full-job:
 	bash tests/full_job/run.sh
+
+# The ten bench runs with a checker bound to the SRAM macros, which the sign-off
+# bench may not hold, so it counts for neither coverage nor mutants.
+sram-writes:
+	bash tests/sram_writes/run.sh
 
 # ---- hand-off views -------------------------------------------------------
 
@@ -457,7 +462,7 @@ CI_DIR        := build/ci
 
 # The simulation steps and the layout steps run side by side, each group in
 # order, and every step runs so that one report shows all failures.
-CI_SIM_STEPS    := test-model test-units bench coverage mutants
+CI_SIM_STEPS    := test-model test-units bench sram-writes coverage mutants
 CI_LAYOUT_STEPS := flow check-route check-floorplan equiv scan-shift-routed xprop early
 
 .PHONY: ci ci-sim ci-layout
