@@ -5,9 +5,8 @@
 include = "signoff/oruro_pgo.limits.toml"
 design  = "design.json"
 
-# Each mutant's equivalence proof gets 20 s of CPU by default, which ends with
-# no answer on a design of this size, so every tool's time-out is raised ten
-# times.
+# Every tool's time-out is raised ten times, for the mutants' equivalence
+# proofs, which end undecided at the default on a design of this size.
 patience = 10
 
 # ---------------------------------------------------------------- modes
