@@ -52,6 +52,10 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 15    release run of R14, sign-off    sign-off        +23.0      0.0        +13.7                 0      20,569
 16    R15, grid halo 1.0 um, all      detailed route                                              36
 17    R16, halo near rail ends        sign-off        +20.5      0.0        +7.9                  0      20,568
+18    G, sink tree, wide gate nets    global route    -109.9     -1.17      0.0                   465
+18    I, sink tree, routed            ECO             0.0        0.0        0.0         0         0      20,304
+18    L, half buffers, tree estimate  ECO             0.0        0.0        0.0         0         0      20,030
+18    R16 again, sign-off             sign-off        +20.5      0.0        +7.9                  0      20,568
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -68,3 +72,8 @@ slack measured by no check, and the third is the flow's ECO stage. Run 15
 built R14 again from a clean checkout and gives the sign-off's figures. Run 16
 stopped in detailed routing; its DRC figure is the route stage's marker count.
 Run 17 built R16 from a clean checkout and gives the sign-off's figures.
+Run 18's G row is the global route of a layout whose detailed routing was
+stopped, with the router's marker count at its thirteenth iteration; its I
+and L rows are the ECO stage's summaries, whose slack figures read 0.0 when
+nothing fails. Its last row built R16 again from a clean checkout and gives
+the sign-off's figures.
