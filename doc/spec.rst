@@ -1134,7 +1134,10 @@ exercise the AXI manager and the ring node on their own.
 The targets and the measured results are listed below, each from the run
 named beside it. R16 is the closing routed run of the flow, with its ECO
 stage, and run 17 built it from a clean checkout and ran its whole sign-off
-and the project's own checks. Figures in bold miss their target.
+and the project's own checks. Run 18 built it again from a clean checkout
+of a later commit, with the same layout and pictures, and its sign-off and
+own checks gave every figure below again. Figures in bold miss their
+target.
 
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
