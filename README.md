@@ -10,41 +10,43 @@ ASAP7 block with 46 SRAM macros, a 1.2 GHz core clock, an AXI4 manager to DRAM a
 
 ![Routed layout: M6 (blue) and M7 (pink) over the bank rows](doc/layout_routed.png)
 
-The block is **not signed off**. Version 1.1 was built from commit `dac4e90` by
-`make signoff` on a clean checkout with an empty build folder (run 17, layout R16). Its
-whole sign-off ended SIGNOFF OPEN: 27 checks passed, the static IR drop among them
-(1.15% VDD, 1.78% VSS), and the mutant score stayed open at 23 of 30 caught against 26.
-Of the project's own checks, the clock report misses the insertion target (437.7 ps at
-SS against 380). Both misses stand in `signoff/pending` with their figures, causes and
-the attempts made at them.
+The block is **not signed off**. Version 1.2 was built from commit `84e2a4a` by
+`make signoff` on a clean checkout with an empty build folder (run 18, layout R16, as in
+run 17). Its whole sign-off ended SIGNOFF OPEN: 26 checks passed, the static IR drop
+among them (1.15% VDD, 1.78% VSS), the lock check had nothing to compare in the clone
+(`signoff lock` passed in the project folder), and the mutant score stayed open at 23 of
+30 caught against 26. Of the project's own checks, the clock report misses the insertion
+target (437.7 ps at SS against 380). Both misses stand in `signoff/pending` with their
+figures, causes and the attempts made at them.
 
 ## Targets and results
 
-All figures come from the closing run R16, built and checked by run 17 (`make signoff`
-from a clean checkout of commit `dac4e90`: the flow, `signoff run
-signoff/oruro_pgo.toml --record` and the project's own checks on the same database). The
-runs are recorded in `runs/`.
+All figures come from the closing run R16, built and checked by run 18 (`make signoff`
+from a clean checkout of commit `84e2a4a`: the flow, `signoff run
+signoff/oruro_pgo.toml --record` and the project's own checks on the same database),
+which gave every figure of run 17 (commit `dac4e90`) again. The runs are recorded in
+`runs/`.
 
 | Target | Limit | Measured on R16 | Run |
 |---|---|---|---|
-| Setup slack, func, SS, 5% OCV | >= 0 ps | +20.5 ps (flow's own extraction +11.0 ps) | sign-off, run 17 |
-| Hold slack, func, FF | >= 0 ps | +7.9 ps (flow's own extraction +11.6 ps) | sign-off, run 17 |
-| Setup and hold, shift mode | >= 0 ps | +6.11 ns setup at SS, +7.9 ps hold at FF | sign-off, run 17 |
-| Core clock skew | <= 60 ps | 59.0 ps SS, 54.7 ps TT, 52.8 ps FF (R14: 54.2 ps SS) | `make clock-report`, run 17 |
-| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS) | `make clock-report`, run 17 |
-| SLVT share of cells | <= 32% | 9.1% | `make clock-report`, run 17 |
-| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 17 |
-| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 17 |
-| Static IR drop per rail | <= 3% | 1.15% VDD, 1.78% VSS (R14: 3.06% and 2.12%); estimates, since the SRAM power is the specification's figure per macro | sign-off, run 17 |
-| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics | `make store-latency`, `make bus-plan`, run 17 |
-| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack | `make store-latency`, `make bus-plan`, run 17 |
-| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +11.0 ps | `make bus-plan`, run 17 |
-| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 2 x 108.0 in the 256-pose job | bench, `make full-job`, run 17 |
-| Standard cells | about 82,000 (estimate) | 86,004 synthesized; 128,718 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 17 |
-| Router DRC markers | 0 | 0 | `make check-route`, run 17 |
-| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 17 |
-| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09) | sign-off, run 17 |
-| Hand-off views against the flat design | within 12 ps | 4.9 ps worst port slack difference | `make handoff-check`, run 17 |
+| Setup slack, func, SS, 5% OCV | >= 0 ps | +20.5 ps (flow's own extraction +11.0 ps) | sign-off, run 18 |
+| Hold slack, func, FF | >= 0 ps | +7.9 ps (flow's own extraction +11.6 ps) | sign-off, run 18 |
+| Setup and hold, shift mode | >= 0 ps | +6.11 ns setup at SS, +7.9 ps hold at FF | sign-off, run 18 |
+| Core clock skew | <= 60 ps | 59.0 ps SS, 54.7 ps TT, 52.8 ps FF (R14: 54.2 ps SS) | `make clock-report`, run 18 |
+| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew and was not adopted) | `make clock-report`, run 18 |
+| SLVT share of cells | <= 32% | 9.1% | `make clock-report`, run 18 |
+| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 18 |
+| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 18 |
+| Static IR drop per rail | <= 3% | 1.15% VDD, 1.78% VSS (R14: 3.06% and 2.12%); estimates, since the SRAM power is the specification's figure per macro | sign-off, run 18 |
+| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics | `make store-latency`, `make bus-plan`, run 18 |
+| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack | `make store-latency`, `make bus-plan`, run 18 |
+| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +11.0 ps | `make bus-plan`, run 18 |
+| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 2 x 108.0 in the 256-pose job | bench, `make full-job`, run 18 |
+| Standard cells | about 82,000 (estimate) | 86,004 synthesized; 128,718 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 18 |
+| Router DRC markers | 0 | 0 | `make check-route`, run 18 |
+| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 18 |
+| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09); survivor 5 is caught by `make sram-writes`, outside sign-off | sign-off, run 18 |
+| Hand-off views against the flat design | within 12 ps | 4.9 ps worst port slack difference | `make handoff-check`, run 18 |
 
 The die is 529.20 x 266.76 um; the core is 524.88 x 262.44 um (137,750 um2), 2:1 with
 the long side east-west, which gives the specification's 56% after placement. `LANES`
@@ -61,14 +63,15 @@ Closed:
   macros;
 - the top-level testbench: ten runs within the 40 s budget, all passing, with coverage
   of 99.58% of lines and 98.63% of branches (run 09; the sign-off's coverage check
-  passed 17 of 17 items in run 17), and a run at full capacity outside it
+  passed 17 of 17 items in run 18), a check of every SRAM write against the job window
+  in the same ten runs (`make sram-writes`), and a run at full capacity outside it
   (`make full-job`: 256 poses, 1,020 stored blocks, 1,820,176 cycles, bit-exact);
 - constraints of both modes; the flow from synthesis through the floorplan, the M8/M9
   grid with every rail end fed within one strap pitch, scan swap and stitching of 16
   chains, placement with the bank stations held near their banks, the clock trunk and
   H-tree, routing and a two-round ECO stage on the routed database, with no router DRC
   marker, and the GDS;
-- in sign-off run 17: lock, size, structure, design, bench, coverage, equivalence, RTL
+- in sign-off run 18: size, structure, design, bench, coverage, equivalence, RTL
   and gate-level simulation, DRC, LVS, crossings, grid, electrical, parasitics, slack in
   both modes at every corner, corners, placement, power, macros, exceptions, clocks,
   SDC, static IR drop of both rails, routing and goals; `runs/signoff.csv` holds its 18
@@ -78,26 +81,29 @@ Closed:
   floorplan and scan check, the routed design check, the bus plan (91 of 91 segments),
   the clock skew target at every corner, the bank latencies of the store testbench,
   the full-capacity job, and the hand-off views with their three checks;
-- CI (`.ci/run`) passed all 12 steps on a clean clone of commit `dac4e90`, the commit of
-  run 17 (24 minutes, beside run 17 on the same machine), and again on `de9566d`
-  (26.7 minutes), which adds the documents, records, `runs/signoff.csv`,
-  `signoff/pending`, the routed picture and the default run name of the two make
-  targets that write documents. Later commits change only the specification, run
-  records and this README.
+- CI (`.ci/run` with an empty HOME) passed all 13 steps on a clean clone of commit
+  `84e2a4a`, the commit of run 18, in 25.9 minutes, beside run 18 on the same machine.
+  Later commits add the run 18 record, `signoff/pending`, the specification's results
+  note and this README.
 
 Open, each with its figure in `signoff/pending`:
 
 - mutants: 23 of 30 caught against 26. No survivor changes any output in the bench runs,
-  idle cycles and the cycles after each reset included. Six cannot reach an output in a
-  job the specification allows, and one only delays a column's start, for which the
-  specification gives no time (run 09);
-- clock insertion, 437.7 ps at SS against 380 (run 17): trunk and H-tree meet their
-  budget, but the path from a tap to the latest register takes 229.6 ps against 140,
-  through three buffer levels above its clock gate and two behind it. The tree settings
-  of runs 04 and 07, and three attempts at the leaf structure and the clock net layers
-  in run 08 (the tree builder's gate copies, clones of every gate by location, clock
-  nets held to one layer pair) did not meet it. The station regions (runs 13 and 14)
-  took 43.3 ps off R13;
+  idle cycles and the cycles after each reset included (run 09). Survivor 5, linearizer
+  write-backs while no job runs, is caught by `make sram-writes`, which the sign-off
+  bench cannot hold. Five cannot reach an output in a job the specification allows, and
+  one only delays a column's start, for which the specification gives no time. The row
+  starts with `tool:`: with `patience = 10` the sign-off still cuts each survivor's
+  proof at 20 s of CPU and its log stays empty, so none is proved or set aside (run 18);
+- clock insertion, 437.7 ps at SS against 380 (runs 17 and 18): trunk and H-tree meet
+  their budget, but the path from a tap to the latest register takes 229.6 ps against
+  140, through three buffer levels above its clock gate and two behind it. The tree
+  settings of runs 04 and 07, three attempts at the leaf structure and the clock net
+  layers in run 08 and the station regions of runs 13 and 14 did not meet it. In run 18
+  a tree built from the sink locations (`make CLOCK_TREE=sinks`, reviewed as cases C1
+  to C7 of the design review) reached 380.7 ps routed with 90.7 ps of skew, since its
+  sizing could not slow the earliest sinks within the slew limit and the estimate read
+  its long clock nets short, so it was not adopted;
 - the SoC clock latency on the AXI and interrupt ports: the port budgets count from the
   block's mean clock arrival, and the window of SoC latency in which the interface
   meets (SS 305.0 to 459.2 ps on R16) is in the integration notes of
@@ -109,21 +115,30 @@ stopped at a block map SRAM's halo. The grid stage now checks every rail end aga
 its nearest feed and builds the grid again with a narrower halo round the macros that
 cut a strap short (runs 16 and 17, section 9.7 of the specification).
 
-Known weaknesses: the kit's SRAM models OR each write into the old word, so the
-sign-off bench runs them only on jobs that write a word once; the full-capacity run
-uses the project's own SRAM models (`tb/pgo_tb_sram.sv`) and runs on the RTL only.
+Known weaknesses: the kit's SRAM models OR each write into the old word. The sign-off
+command's help on macro models says that it corrects this in the kit's fakeram model
+when it supplies the model itself, which covers the 256x128 and 256x64 macros. The
+256x32 macros' model is named in the configuration, because the kit also ships an
+empty view of them, and the named file ORs each write; the help does not say whether a
+named model is corrected, and this was not tested. The full-capacity run uses the
+project's own SRAM models (`tb/pgo_tb_sram.sv`) and runs on the RTL only. The SRAM
+write check runs on the RTL only, outside the sign-off's score, and measures the
+window after a job rather than proving it.
 The centre of the band is congested (10,007 of the route stage's 11,095 congestion
 markers lie in a 60 x 100 um area there, counted on R14), so the ECO holds the nets it
 routes again to a length, and the route stage routes the nets of any marker left after
-detailed routing again; that step had no marker to mend in run 17 and has not yet run
+detailed routing again; that step had no marker to mend in runs 17 and 18 and has not yet run
 on one. The clock skew at SS, 59.0 ps, leaves 1.0 ps against 60. Hold buffers protect
 logic gates in front of flops on functional paths, from the skew between gated trees.
 
 ## Releases
 
-Version 1.1 is commit `dac4e90`, built and checked by `make signoff` from a clean
-checkout (run 17). It is not signed off: the mutant score and the clock insertion target
+Version 1.2 is commit `84e2a4a`, built and checked by `make signoff` from a clean
+checkout (run 18). It is not signed off: the mutant score and the clock insertion target
 are open, as listed above. `signoff run --release` was not run, since an item is open.
+
+Version 1.1 was commit `dac4e90`, built and checked by run 17, with the same layout and
+figures.
 
 Version 1.0 was commit `3472a79`, built and checked by run 15, with the VDD IR drop open
 as well.
@@ -152,6 +167,7 @@ platform of the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | the flow, the whole sign-off run with `--record` (12 jobs) and the project's own checks of what sign-off does not measure (equivalence, scan shift, reset test, clock report, bus plan, floorplan, routed design, bank latencies, full-capacity job, hand-off views) |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks |
 | `make cell-growth`, `make pin-table`, `make bus-plan-table` | routed cells by class; the pin table of the integration notes; the routed table of the bus plan document |
+| `make eco CLOCK_TREE=sinks FLOW_DIR=build/sinks` | the clock tree built from the sink locations of run 18, which was not adopted, in a build folder of its own |
 | `make cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` is an output folder and is never committed. The documents are in `doc/`
