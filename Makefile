@@ -23,7 +23,7 @@ PICTURE       := doc/layout_placed.png
 PICTURE_ROUTED := doc/layout_routed.png
 SIGNOFF_TOML  := signoff/oruro_pgo.toml
 
-.PHONY: all flow synth floorplan grid scan place cts route eco gds picture picture-routed check-floorplan early ci FORCE
+.PHONY: all flow synth floorplan grid scan place cts route balance eco gds picture picture-routed check-floorplan early ci FORCE
 
 all: flow gds picture picture-routed
 
@@ -521,15 +521,33 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 
 $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.odb
 
+# ---- clock balance ----------------------------------------------------------
+
+# The tree from the sink locations is sized again on the routed extraction
+# (flow/clock_balance.tcl), and the ECO starts from that database.
+BALANCE_DIR   := $(FLOW_DIR)/balance
+
+balance: $(BALANCE_DIR)/balance.odb
+
+$(BALANCE_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/clock_balance.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+
+$(BALANCE_DIR)/balance.odb: $(BALANCE_DIR)/inputs.sha
+	$(call run_stage,balance,STAGE_DIR=$(@D) STAGE_INPUT=$(ROUTE_DIR)/route.odb STAGE_SPEF=$(ROUTE_DIR)/route.spef $(PNR_RUN) flow/clock_balance.tcl)
+
+$(BALANCE_DIR)/balance.spef: $(BALANCE_DIR)/balance.odb
+
 # ---- ECO ------------------------------------------------------------------
+
+ECO_INPUT     := $(if $(filter sinks,$(CLOCK_TREE)),$(BALANCE_DIR)/balance,$(ROUTE_DIR)/route)
 
 eco: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FUNC_SDC) flow/eco.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
+$(ECO_DIR)/inputs.sha: $(ECO_INPUT).odb FORCE
+	$(call stamp,$(ECO_INPUT).odb $(ECO_INPUT).spef $(FUNC_SDC) flow/eco.tcl flow/nets.tcl flow/reports.tcl flow/settings.tcl flow/config.mk $(PNR_HOOKS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_INPUT=$(ROUTE_DIR)/route.odb STAGE_SPEF=$(ROUTE_DIR)/route.spef $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_INPUT).odb STAGE_SPEF=$(ECO_INPUT).spef $(PNR_RUN) flow/eco.tcl)
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb
 

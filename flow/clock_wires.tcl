@@ -109,3 +109,31 @@ proc clock_wire_models {} {
     }
     return $count
 }
+
+# The drivers, gates and leaf buffers below the taps keep free sites beside
+# them, as wide as their largest size, so that the balance after routing
+# (flow/clock_balance.tcl) can resize them in place. The padding lives in
+# the placer of one session, so each stage that legalises sets it again.
+proc clock_room {} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set widest_buffer [[[ord::get_db] findMaster [lindex $::clock_leaf_sizes end]] getWidth]
+    set widest_gate   [[[ord::get_db] findMaster [lindex $::clock_gate_sizes end]] getWidth]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set widest $widest_gate
+        } elseif {[regexp {^clk_(pre|drive|leaf)_} [$inst getName]]} {
+            set widest $widest_buffer
+        } else continue
+        set sites [expr {int(ceil(($widest - [$master getWidth]) / double($site_width)))}]
+        if {$sites <= 0} continue
+        set_placement_padding -instances [sta::db_inst_to_sta $inst] -right $sites
+        incr cells
+        set area [expr {$area + $sites * $site_width * [$master getHeight]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "clock room: %d cells keep %.1f um2 free beside them" $cells [expr {$area / $dbu / $dbu}]]
+}

@@ -254,22 +254,27 @@ proc mterm_cap {iterm} {
 # The items are cut at the weighted median of x and each half at its weighted
 # median of y. Each quarter gets a branch buffer at its weighted centre and
 # is cut further into taps of bounded weight and extent.
-# The centre buffer drives a buffer at the weighted centre of each half, west
-# and east, and each of those the branches of its half. A single net from the
-# centre to all eight branches is 530 um long, and its far end saw 175 ps of
-# slew after routing.
+# With clock_centre_halves set, the centre buffer drives a buffer at the
+# weighted centre of each half, west and east, and each of those the
+# branches of its half. A single net from the centre to all eight branches
+# is 530 um long, and its far end saw 175 ps of slew after routing, but the
+# extra level made every sink later (run 18, layouts I and L).
 set tree_cells {}
 set wide_nets  [list $centre_net]
 set branch_groups {}
 set half_index 0
 foreach half [halves $items 0] {
-    lassign [group_centre $half] x y
-    set half_cell [new_cell $clock_branch_cell clk_half_$half_index $x $y]
-    connect $half_cell A $centre_net
-    set half_net [new_net clk_half_$half_index]
-    connect $half_cell Y $half_net
-    lappend tree_cells $half_cell
-    lappend wide_nets $half_net
+    if {$clock_centre_halves} {
+        lassign [group_centre $half] x y
+        set half_cell [new_cell $clock_branch_cell clk_half_$half_index $x $y]
+        connect $half_cell A $centre_net
+        set half_net [new_net clk_half_$half_index]
+        connect $half_cell Y $half_net
+        lappend tree_cells $half_cell
+        lappend wide_nets $half_net
+    } else {
+        set half_net $centre_net
+    }
     incr half_index
     foreach quarter [halves $half 1] {
         if {$clock_branches == 4} {
@@ -426,11 +431,16 @@ foreach tap_entry $taps {
     }
 
     # An SRAM clock pin takes one stage less than a register, as its leaf
-    # carries 25 fF. Each has a driver of its own, which takes the delay that
-    # the leaf cannot take within the slew limit.
+    # carries 25 fF, so its leaf stands behind a driver, which takes the
+    # delay that the leaf cannot take within the slew limit. With
+    # clock_sram_driver_each set, each SRAM leaf has a driver of its own;
+    # otherwise the SRAM leaves of a tap share one, as the small gates do.
     if {[llength $srams]} {
-        foreach leaf [leaf_buffers $srams $tap_x $tap_y 0] {
-            connect [lindex $leaf 3] A [pre_driver $tap_x $tap_y $tap_net]
+        set sram_leaves [leaf_buffers $srams $tap_x $tap_y 0]
+        set chunk_size [expr {$clock_sram_driver_each ? 1 : $clock_drive_gates_max}]
+        foreach chunk [chunks $sram_leaves $chunk_size] {
+            set net [pre_driver $tap_x $tap_y $tap_net]
+            foreach leaf $chunk { connect [lindex $leaf 3] A $net }
         }
     }
 
@@ -669,6 +679,7 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     clock_wire_models
 }
+clock_room
 detailed_placement
 estimate_parasitics -placement
 clock_wire_models

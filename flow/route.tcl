@@ -35,6 +35,7 @@ set_wire_rc -clock -layers $clock_trunk_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 set_max_fanout $max_fanout [current_design]
+if {$::env(CLOCK_TREE) eq "sinks"} { clock_room }
 
 # ---- global route ---------------------------------------------------------
 

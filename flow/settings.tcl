@@ -102,10 +102,12 @@ set clock_gate_cells       {ICGx1_ASAP7_75t_SL 4 ICGx4_ASAP7_75t_SL 12 ICGx8DC_A
 set clock_drive_cells      {BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 16 BUFx12f_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1e9}
 set clock_leaf_cells       {BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 16 BUFx12f_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1e9}
 set clock_branches         8
+set clock_centre_halves    0
 set clock_tap_fanout_max   8
 set clock_gate_leaves_max  12
 set clock_small_gate_leaves 4
-set clock_centre_gate_leaves 8
+set clock_centre_gate_leaves 1e9
+set clock_sram_driver_each 0
 set clock_drive_gates_max  8
 set clock_gate_sizes       [lmap size {1 2 3 4 5 5p33DC 6p67DC 8DC} { format ICGx%s_ASAP7_75t_SL $size }]
 set clock_drive_sizes      [lmap size {2 3 4 5 6f 8 10 12f 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
@@ -115,6 +117,11 @@ set clock_balance_slew_max 65.0
 set clock_balance_quantile 0.99
 set clock_balance_margin   6.0
 set clock_pad_early       15.0
+# After routing, the levels below the taps are sized again on the extraction
+# into a window of arrival at SS (flow/clock_balance.tcl).
+set clock_balance_late     362.0
+set clock_balance_window   52.0
+set clock_balance_rounds   3
 
 # ---- routing --------------------------------------------------------------
 
