@@ -978,6 +978,18 @@ Behind the gate                             40        72.1 (1 buffer)
 Total (specification's limit)               380       380.7
 ==========================================  ========  ====================================
 
+A fifth attempt, in run 19, sizes that tree's drivers, clock gates and leaf
+buffers again after detailed routing, on the routed extraction at SS, into
+a window of 310 to 362 ps (``flow/clock_balance.tcl``, the ``balance``
+stage of ``make CLOCK_TREE=sinks``), and routes their nets again. On
+layout I it brought the sinks from 290.3 to 380.2 ps to 310.2 to 376.5 ps.
+Branches and taps keep their sizes, since their wide input nets came back
+with more of their length on M4 when routed again (the net from the centre
+reached the far branches 35 to 40 ps later). On the trees that the
+committed script builds, routing the resized cells' nets again did not
+converge, and with the nets crossing the resized cells routed too the
+latest sinks came back at 401.0 ps, so this tree is not adopted either.
+
 ``ring_clk`` drives only the ring node, which is placed beside the CSR file
 near the middle of the band. One ``BUFx24`` at the centroid of its 369 flops
 drives the tree that the builder adds below it.

@@ -56,6 +56,9 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 18    I, sink tree, routed            ECO             0.0        0.0        0.0         0         0      20,304
 18    L, half buffers, tree estimate  ECO             0.0        0.0        0.0         0         0      20,030
 18    R16 again, sign-off             sign-off        +20.5      0.0        +7.9                  0      20,568
+19    N, sink tree without halves     detailed route                                              961
+19    O, SRAM leaves share drivers    detailed route  -17.5                 -3.5        0         0
+19    R, room for the clock balance   clock balance                                               0
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -76,4 +79,8 @@ Run 18's G row is the global route of a layout whose detailed routing was
 stopped, with the router's marker count at its thirteenth iteration; its I
 and L rows are the ECO stage's summaries, whose slack figures read 0.0 when
 nothing fails. Its last row built R16 again from a clean checkout and gives
-the sign-off's figures.
+the sign-off's figures. Run 19's N row is a layout whose detailed routing was
+stopped, with the marker count of its second round; its O row gives the
+route stage's own summary (setup at SS and hold at FF of that stage's
+extraction), and its R row the marker count of the clock balance stage
+after the nets crossing the resized cells were routed again.

@@ -33,7 +33,7 @@ which gave every figure of run 17 (commit `dac4e90`) again. The runs are recorde
 | Hold slack, func, FF | >= 0 ps | +7.9 ps (flow's own extraction +11.6 ps) | sign-off, run 18 |
 | Setup and hold, shift mode | >= 0 ps | +6.11 ns setup at SS, +7.9 ps hold at FF | sign-off, run 18 |
 | Core clock skew | <= 60 ps | 59.0 ps SS, 54.7 ps TT, 52.8 ps FF (R14: 54.2 ps SS) | `make clock-report`, run 18 |
-| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew and was not adopted) | `make clock-report`, run 18 |
+| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew, and 376.5 ps with 66.3 ps once balanced after routing in run 19; not adopted) | `make clock-report`, run 18 |
 | SLVT share of cells | <= 32% | 9.1% | `make clock-report`, run 18 |
 | Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 18 |
 | Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 18 |
@@ -94,7 +94,8 @@ Open, each with its figure in `signoff/pending`:
   bench cannot hold. Five cannot reach an output in a job the specification allows, and
   one only delays a column's start, for which the specification gives no time. The row
   starts with `tool:`: with `patience = 10` the sign-off still cuts each survivor's
-  proof at 20 s of CPU and its log stays empty, so none is proved or set aside (run 18);
+  proof at 20 s of CPU and its log stays empty, so none is proved or set aside (runs 18
+  and 19);
 - clock insertion, 437.7 ps at SS against 380 (runs 17 and 18): trunk and H-tree meet
   their budget, but the path from a tap to the latest register takes 229.6 ps against
   140, through three buffer levels above its clock gate and two behind it. The tree
@@ -103,7 +104,11 @@ Open, each with its figure in `signoff/pending`:
   a tree built from the sink locations (`make CLOCK_TREE=sinks`, reviewed as cases C1
   to C7 of the design review) reached 380.7 ps routed with 90.7 ps of skew, since its
   sizing could not slow the earliest sinks within the slew limit and the estimate read
-  its long clock nets short, so it was not adopted;
+  its long clock nets short, so it was not adopted. In run 19 a balance stage after
+  routing (`flow/clock_balance.tcl`) sized that tree's lower levels again on the routed
+  extraction: on layout I it gave 310.2 to 376.5 ps (66.3 ps of skew), but on the trees
+  of the committed script the resized cells' nets did not route again cleanly, or came
+  back with the latest sinks at 401.0 ps, so the tree of R16 stays;
 - the SoC clock latency on the AXI and interrupt ports: the port budgets count from the
   block's mean clock arrival, and the window of SoC latency in which the interface
   meets (SS 305.0 to 459.2 ps on R16) is in the integration notes of
@@ -167,7 +172,7 @@ platform of the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | the flow, the whole sign-off run with `--record` (12 jobs) and the project's own checks of what sign-off does not measure (equivalence, scan shift, reset test, clock report, bus plan, floorplan, routed design, bank latencies, full-capacity job, hand-off views) |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks |
 | `make cell-growth`, `make pin-table`, `make bus-plan-table` | routed cells by class; the pin table of the integration notes; the routed table of the bus plan document |
-| `make eco CLOCK_TREE=sinks FLOW_DIR=build/sinks` | the clock tree built from the sink locations of run 18, which was not adopted, in a build folder of its own |
+| `make eco CLOCK_TREE=sinks FLOW_DIR=build/sinks` | the clock tree built from the sink locations (runs 18 and 19) with its balance stage after routing, which was not adopted, in a build folder of its own |
 | `make cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` is an output folder and is never committed. The documents are in `doc/`
