@@ -52,7 +52,12 @@ the size that brings the sinks below it furthest into a window of 310 to
 362 ps at SS (a late miss weighs three times an early one; sizes that break
 the 65 ps slew limit at a sink are left out). Three rounds settle the levels.
 The nets of the resized cells are then routed again, the fill is placed
-again and the layout is extracted. The stage prints the spread of the sinks
+again and the layout is extracted. In its committed form a size is taken
+only where it fits in the free sites to the right of the cell, which the
+tree and route stages keep free beside each driver, gate and leaf buffer
+(2,401 cells and 810.4 um2 on layout R), and the nets whose M1 and M2 wires
+cross a resized cell are routed again as well; the rows below say which
+form each layout had. The stage prints the spread of the sinks
 before, after each round and after routing again; the figures below are
 those lines (minimum, 99th percentile and maximum, in ps at SS).
 
@@ -60,30 +65,63 @@ Every layout starts from the same placement of the committed flow. Layout I
 is run 18's database; the others were built here with ``make
 CLOCK_TREE=sinks`` in build folders of their own.
 
-======  ==========================================  =====================  ====================  =====================================
-Layout  Tree stage change                           Routed, route stage    Balanced, on the      Routed again
-                                                                           routed extraction
-======  ==========================================  =====================  ====================  =====================================
-I       run 18's layout I                           290.3 / 370.8 / 380.2  309.8 / 362.3 / 376.2 310.2 / 364.5 / 376.5; 437 nets,
-        (stage's first form: cells resized freely,                                               routed clean in 80 s
-        their own nets routed again)
-I       the same, branches and taps resized too     290.3 / 370.8 / 380.2  311.6 / 361.0 / 372.8 308.7 / 406.8 / 414.6
-N       the committed tree of run 18 (layout M)     not routed: detailed routing stopped with 961 markers after
-        without the half buffers                    its second round; all markers of its report lie at x = 250
-                                                    to 300 um, y = 75 to 150 um
-O       N with the SRAM leaves of a tap behind one  299.9 / 395.5 / 413.9  314.4 / 372.4 / 395.1 not closed: 1,082 nets, 1,288
-        driver and every gate beside its tap                                                     markers, 19,681 after three rounds
-O       the same, taps resized too                  as above               311.6 / 361.6 / 383.6 stopped at 1,402 markers
-O       the same, sizes only where they fit         as above               314.4 / 393.8 / 415.7 not routed
-P       O with branches and taps at their largest   stopped at the tree stage: tap outputs up to 312.3 ps against
-        size                                        O's 296.5
-Q       O with a star estimate of the clock nets    stopped at the tree stage: balance target 444.1 ps
-R       O with room kept beside 2,401 clock cells   301.0 / 394.8 / 412.4  314.2 / 367.0 / 374.3 own nets only: not closed, 22,794
-        (810.4 um2) for resizing in place                                                        markers after three rounds; with the
-                                                                                                 2,346 nets crossing the resized
-                                                                                                 cells: 0 markers, 315.6 / 369.9 /
-                                                                                                 401.0
-======  ==========================================  =====================  ====================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 20 20 30
+
+   * - Layout
+     - Tree stage change
+     - Routed, route stage
+     - Balanced, on the routed extraction
+     - Routed again
+   * - I
+     - run 18's layout I; the stage's first form (sizes free, the resized cells' own nets routed again)
+     - 290.3 / 370.8 / 380.2
+     - 309.8 / 362.3 / 376.2
+     - 310.2 / 364.5 / 376.5; 437 nets, routed clean in 80 s
+   * - I
+     - the same, branches and taps resized too
+     - 290.3 / 370.8 / 380.2
+     - 311.6 / 361.0 / 372.8
+     - 308.7 / 406.8 / 414.6
+   * - N
+     - the committed tree of run 18 (layout M) without the half buffers
+     - not routed: detailed routing stopped with 961 markers after its second round; all markers of its report lie at x = 250 to 300 um, y = 75 to 150 um
+     -
+     -
+   * - O
+     - N with the SRAM leaves of a tap behind one driver and every gate beside its tap
+     - 299.9 / 395.5 / 413.9
+     - 314.4 / 372.4 / 395.1
+     - sizes free: not closed, 1,082 nets, 1,288 markers, 19,681 after three rounds
+   * - O
+     - the same, taps resized too
+     - as above
+     - 311.6 / 361.6 / 383.6
+     - stopped at 1,402 markers
+   * - O
+     - the same, sizes only where they fit
+     - as above
+     - 314.4 / 393.8 / 415.7
+     - not routed
+   * - P
+     - O with branches and taps at their largest size
+     - stopped at the tree stage: tap outputs up to 312.3 ps against O's 296.5
+     -
+     -
+   * - Q
+     - O with a star estimate of the clock nets
+     - stopped at the tree stage: balance target 444.1 ps
+     -
+     -
+   * - R
+     - O with room kept beside 2,401 clock cells (810.4 um2) for resizing in place
+     - 301.0 / 394.8 / 412.4
+     - 314.2 / 367.0 / 374.3
+     - own nets only: not closed, 22,794 markers after three rounds; with the 2,346 nets crossing the resized cells: 0 markers, 315.6 / 369.9 / 401.0
+
+P's and Q's changes were taken out again, and the committed settings give
+layout R's tree.
 
 On layout I the first form of the stage took 240 cells to new sizes and
 brought the spread from 290.3 to 380.2 ps to 310.2 to 376.5 ps, a skew of
