@@ -82,9 +82,13 @@ Closed:
   the clock skew target at every corner, the bank latencies of the store testbench,
   the full-capacity job, and the hand-off views with their three checks;
 - CI (`.ci/run` with an empty HOME) passed all 13 steps on a clean clone of commit
-  `84e2a4a`, the commit of run 18, in 25.9 minutes, beside run 18 on the same machine.
-  Later commits add the run 18 record, `signoff/pending`, the specification's results
-  note and this README.
+  `84e2a4a`, the commit of run 18, in 25.9 minutes, beside run 18 on the same machine,
+  and again on a clean clone of commit `e8918d8` (run 19) in 20.4 minutes. That commit
+  adds the clock balance stage of the `CLOCK_TREE=sinks` flow, which the default flow
+  does not run; its CI build of the default flow gave a routed DEF byte for byte equal
+  to run 18's, with the same worst setup and hold slack of the routed design check
+  (+11.0 ps at SS, +11.6 ps at FF). Later commits change only the run 19 record and
+  this README.
 
 Open, each with its figure in `signoff/pending`:
 
