@@ -164,6 +164,11 @@ come from the stage's own log, and the latest sinks and the centre net were
 read from the databases with a script of this run's, not kept in the
 project.
 
+CI (``.ci/run`` with an empty HOME) passed all 13 steps on a clean clone of
+commit e8918d8 in 20.4 minutes. Its build of the default flow gave a routed
+DEF byte for byte equal to run 18's R16, and its routed design check the
+same worst slack (+11.0 ps setup at SS, +11.6 ps hold at FF).
+
 3. Before and after
 ===================
 
