@@ -118,7 +118,7 @@ CLOCK_TREE=sinks`` in build folders of their own.
      - O with room kept beside 2,401 clock cells (810.4 um2) for resizing in place
      - 301.0 / 394.8 / 412.4
      - 314.2 / 367.0 / 374.3
-     - own nets only: not closed, 22,794 markers after three rounds; with the 2,346 nets crossing the resized cells: 0 markers, 315.6 / 369.9 / 401.0
+     - own nets only: not closed, 22,794 markers after three rounds; with the 2,346 nets crossing the resized cells: 0 markers, 315.6 / 369.9 / 401.0; with the 2,321 signal nets among them only: not closed, 23,279 markers
 
 P's and Q's changes were taken out again, and the committed settings give
 layout R's tree.
@@ -148,8 +148,11 @@ and M2 wires of other nets that crossed its sites. With those 2,346 nets
 routed again too, R closed with no marker, but the routed spread came back
 at 315.6 to 401.0 ps against the predicted 314.2 to 374.3: the latest
 registers, behind a result part gate, now see 90 ps in their leaf buffer,
-whose net came back longer. The crossing nets include clock nets, which the
-stage does not keep on their layers.
+whose net came back longer. The crossing nets include 25 clock nets, which
+the stage does not keep on their layers; with only the 2,321 signal nets
+among them routed again, the router did not close (23,279 markers after
+three rounds, and the extraction refused the layout's shorts), so the
+committed stage routes the clock nets among them again as well.
 
 No layout met 380 ps of insertion and 60 ps of skew together. The balance
 after routing narrows the spread where its changes stay local (layout I),
