@@ -128,7 +128,7 @@ this at the granularity of 6x6 blocks instead of single elements.
 FP32 element e (0 to 11) of a 384-bit word sits at bits [32e+31:32e]. A block
 holds 36 FP32 values in row-major order (element 6r+c) and occupies three
 words, word w holding elements 12w to 12w+11, which are rows 2w and 2w+1. The
-store holds block (i, j) only for i >= j and only if it is nonzero after fill.
+store holds block (i, j) only for i >= j and only if the block map lists it.
 A diagonal block holds the full symmetric 6x6 until it is factored.
 
 2.2 Banks, slots and scratch
@@ -185,6 +185,9 @@ Bits      Field       Meaning
 [31:19]   reserved    0
 ========  ==========  ==========================================================
 
+Every listed block must have a bank and slot of its own. The map may also list
+blocks that stay zero, which are stored and updated like the others.
+
 Because the diagonal words take only P words, the map holds 1,024 - P entry
 words. The store holds at most 1,020 - P off-diagonal blocks beside the P
 diagonal ones, so the map never limits the store.
@@ -212,8 +215,9 @@ the error CONFIG:
   or row of P or more
 
 The words are checked in order from 0 to 1,023 and the first failing word is
-reported. The map is checked before any pose is read. Note that unused entry
-words must hold a legal bank, slot and row (all zero is legal).
+reported (section 6 gives its priority against an AXI error). The map is
+checked before any pose is read. Note that unused entry words must hold a
+legal bank, slot and row (all zero is legal).
 
 =============
 3. Job phases
@@ -261,10 +265,12 @@ and the reset edge, section 7). From the fourth edge on, no macro is written
 until the next START is taken.
 
 Edges are streamed from DRAM in every iteration and are never stored on the
-block. Every edge record is checked when it is reached. An edge with pose
-index i of P or more, a relative edge with j of P or more, a relative edge
-with i = j, or a type above 1 stops the job with CONFIG. The pose j field of a
-prior edge, bits [31:8] of word 1 and words 2 and 3 are not checked.
+block. Every edge record is checked when it is reached. Edges are processed
+one at a time, so a MAP_MISS of edge e wins over a bad record of a later edge.
+An edge with pose index i of P or more, a relative edge with j of P or more, a
+relative edge with i = j, or a type above 1 stops the job with CONFIG. The
+pose j field of a prior edge, bits [31:8] of word 1 and words 2 and 3 are not
+checked.
 
 =============
 4. Arithmetic
@@ -322,8 +328,8 @@ PR(X) = diag(X, X) for a 3x3 matrix X, and ROWT(v) with row 0 equal to
 
 Poses live on SO(3) x R3 and are perturbed on the right, so the state of pose
 p is x_p = [dtheta, dt] with R <- R (I + [dtheta]x) and t <- t + dt. The
-residual is first order. The rotation residual is half the vee of the
-antisymmetric part of the error rotation, and the inverse right Jacobian is
+residual is first order. The rotation residual is the vee of the antisymmetric
+part (E - E^T)/2 of the error rotation, and the inverse right Jacobian is
 taken as the identity. Every edge adds J^T Omega J to H and subtracts
 J^T Omega r from b, so that H x = b gives the step.
 
@@ -527,8 +533,10 @@ count as zero. The design divides only by s1, a squared row norm near 1.
 
 An exhaustive run of the model over every mantissa and both exponent parities
 gives a worst rsqrt error of 1.34 ulp, which bounds every positive normal
-operand. Over 3,000,000 random mantissa pairs the worst div error is 0.63 ulp.
-The div bound needs the magnitude of b below 2^126 and no overflow or flush
+operand. Over 3,000,000 random mantissa pairs the worst div error is 0.63 ulp,
+which is the maximum of that sample and not a bound. The worst known case is
+div(0x3FFF1157, 0x3301807D) = 0x4C7C1C0C, 0.651 ulp from the exact quotient.
+These div errors are for a magnitude of b below 2^126 and no overflow or flush
 of q0. Outside that range the result is still exactly the sequence above.
 
 ==================================
@@ -688,8 +696,11 @@ Code   Name          Condition                                          ERR_INFO
 
 The first error ends the job and later ones are not recorded. If several
 sources fail in one cycle, the code is taken in the order AXI, map word,
-computation (edge check, PIVOT, MAP_MISS) and ABORT. An ABORT during DRAIN
-is ignored.
+computation (edge check, PIVOT, MAP_MISS) and ABORT. A bad map word ends the
+job three cycles after its R beat is taken, and an AXI error response two
+cycles after its beat. An AXI error on the R beat taken one cycle after the
+beat that holds the first bad word is therefore reported instead of CONFIG.
+An ABORT during DRAIN is ignored.
 
 On an error or an abort the job stops issuing work and enters DRAIN. The AXI
 manager then issues no new address, holds every raised VALID until its
@@ -697,7 +708,9 @@ handshake, sends every owed W beat with WSTRB zero, and accepts every owed R
 beat (discarded) and B response. When nothing is outstanding, STATUS shows the
 error, IRQ.error is set and the block returns to IDLE. A START before that
 point is ignored. No STORE follows, so the poses in DRAM keep their old
-values, except for STORE bursts that had completed before the error.
+values, except for the STORE beats that entered the W output register before
+the drain took effect, which are sent with WSTRB set, so a pose can be left
+partly written.
 
 =========
 7. Resets
