@@ -130,7 +130,8 @@ the first cycle after it. RLAST closes a burst. An RRESP of OKAY (0) or EXOKAY
 One write burst is in flight at a time. WVALID can rise in the cycle after
 AWVALID rises, without waiting for the AW handshake. The next AW waits for the
 B response of the previous burst. WSTRB is all ones, and a BRESP of OKAY or
-EXOKAY is accepted.
+EXOKAY is accepted. ``bready`` is high at all times, except during core reset
+and the first cycle after it.
 
 2.4 Errors and drain
 --------------------
@@ -157,7 +158,8 @@ before the write response of the ABORT leaves the ring node.
 ==============
 
 All data is little endian in 128-bit beats, and all base addresses are 16-byte
-aligned. Word m of beat n (bits [32m+31:32m]) is word 4n+m of the structure.
+aligned. Every structure must lie below 2^40. Word m of beat n (bits
+[32m+31:32m]) is word 4n+m of the structure.
 
 The block map is 1,024 words (4 KB) at MAP_BASE, in the word format of the
 block specification (diagonal and entry words).
@@ -247,9 +249,14 @@ response packet                                consumed and ignored
 
 A read response carries the register value, and an error response carries
 data 0. A request is in service from the idle cycle that ends it until its
-response starts to go out. The node starts a response only when the output
-was idle in the previous cycle, no other response is being sent, and the
-flits in the buffer plus the flits of the response are at most 6. Foreign flits that
+response starts to go out. A later request whose ending idle cycle is on
+``ring_in`` in cycle n meets it in service when the header of that response
+is on ``ring_out`` in cycle n+2 or later. The node starts a response with its
+header on ``ring_out`` in cycle h only when the output was idle in cycle h-1,
+no other response is being sent, and the flits in the buffer plus the flits
+of the response are at most 6. The flits in the buffer are the foreign flits
+that were on ``ring_in`` in cycle h-3 or earlier and are not yet sent. A
+response that may start goes ahead of waiting foreign flits. Foreign flits that
 arrive meanwhile wait in the buffer and follow the response after one idle
 cycle, so their latency grows by the length of the response plus one. The
 extra delay shrinks by one for every idle input cycle beyond the first
@@ -293,7 +300,9 @@ Addr     Name            Access  Reset          Fields
 0x01     HWCFG           RO      0x0000_0C02    [3:0] lanes, [15:8] banks (12)
 0x02     CTRL            WO      0x0000_0000    [0] START, [1] ABORT (write 1, reads 0)
 0x03     STATUS          RO      0x0000_0000    [0] busy, [1] done, [2] error, [7:4] phase,
-                                                [15:8] error code, [23:16] iteration
+                                                [15:8] error code, [23:16] iterations
+                                                completed (0 to K-1 in phases 2 to 6, K
+                                                from STORE on)
 0x04     IRQ             W1C     0x0000_0000    [0] done, [1] error
 0x05     NUM_POSES       RW      0x0000_0000    [8:0]
 0x06     NUM_EDGES       RW      0x0000_0000    [15:0]
@@ -310,14 +319,14 @@ Addr     Name            Access  Reset          Fields
 0x11     ERR_INFO        RO      0x0000_0000    [15:0] index of the failing item
 =======  ==============  ======  =============  ===========================================
 
-A job latches NUM_POSES, NUM_EDGES, NUM_ITERS and the bases at START, and the
-configuration registers can be written at any time. STATUS.phase uses the
+A job latches NUM_POSES, NUM_EDGES, NUM_ITERS (K) and the bases at START, and
+the configuration registers can be written at any time. STATUS.phase uses the
 phase codes of the block specification (0 IDLE to 8 DRAIN), and STATUS.error
 code and ERR_INFO use its error codes and rules (1 AXI_SLVERR to 6 ABORT).
 STATUS.busy is high in every phase other than IDLE, DRAIN included. A START
 that is taken clears STATUS.done, STATUS.error, the error code, ERR_INFO and
 the three counters, and leaves IRQ unchanged. The counters then count during
-the job and hold their values after it.
+the job and hold their values after it. The counters wrap at 2^32.
 
 5.2 Interrupts
 --------------
@@ -433,7 +442,8 @@ START while IRQ bits are set                    IRQ is unchanged. The host clear
 Write to an RO or unmapped address              Error response, no effect.
 Second request to node 9 while one is in        Error response from a one-entry reject slot. At a packet
 service                                         boundary the response of the first request goes first if it
-                                                is ready, otherwise the error response goes out at once.
+                                                is ready, otherwise the error response starts as soon as
+                                                the start rule of section 4.2 allows.
 Third request while one is in service and one   Dropped, no response.
 error response is still owed
 Request to node 9 while the core is in reset    Error response, no effect.
