@@ -696,11 +696,11 @@ Code   Name          Condition                                          ERR_INFO
 
 The first error ends the job and later ones are not recorded. If several
 sources fail in one cycle, the code is taken in the order AXI, map word,
-computation (edge check, PIVOT, MAP_MISS) and ABORT. A bad map word ends the
-job three cycles after its R beat is taken, and an AXI error response two
-cycles after its beat. An AXI error on the R beat taken one cycle after the
-beat that holds the first bad word is therefore reported instead of CONFIG.
-An ABORT during DRAIN is ignored.
+computation (edge check, PIVOT, MAP_MISS) and ABORT. A bad map word is
+checked a few cycles after its R beat, so an AXI error response on either of
+the two R beats that follow the beat holding the first bad word may be
+reported instead of CONFIG. The order within that window is free. An ABORT
+during DRAIN is ignored.
 
 On an error or an abort the job stops issuing work and enters DRAIN. The AXI
 manager then issues no new address, holds every raised VALID until its
