@@ -206,8 +206,9 @@ def edge_image(edges):
 # ------------------------------------------------------------------- cases --
 
 class Case:
-    def __init__(self, name, text, graph, iterations, drop=(), spare=None):
-        graph.renumber(minimum_degree_order(len(graph.initial), graph.pairs()))
+    def __init__(self, name, text, graph, iterations, drop=(), spare=None, keep_order=False, lanes=0):
+        if not keep_order:
+            graph.renumber(minimum_degree_order(len(graph.initial), graph.pairs()))
         self.name = name
         self.text = text
         self.num_poses = len(graph.initial)
@@ -224,6 +225,7 @@ class Case:
         self.edge_words = edge_image(graph.edges)
         self.expect_code = model.ERR_NONE
         self.expect_info = NOT_CHECKED
+        self.lanes = lanes
 
     def expect_error(self, code, info):
         self.expect_code = code
@@ -255,7 +257,7 @@ class Case:
 
     def params(self):
         return [self.num_poses, self.num_edges, self.num_iters, self.expect_code,
-                self.expect_info, self.expect_updates, 0, 0]
+                self.expect_info, self.expect_updates, self.lanes, 0]
 
 
 def small_graph(seed):
@@ -294,6 +296,31 @@ def mapfill_graph():
     chain(graph, MAPFILL_POSES)
     graph.add_prior(0)
     return graph
+
+
+# ---------------------------------------------------------------- update rate --
+
+def hub_graph(seed, num_poses, last_spoke):
+    """Pose 1 sees poses 2 to last_spoke, and pose 0 sees poses 1 and P-1."""
+    waypoints = [(-1.5, 0.0, 0.0), (0.0, 0.0, 0.0)]
+    for p in range(2, num_poses):
+        angle = 2.0 * math.pi * (p - 2) / (num_poses - 2)
+        waypoints.append((2.0 * math.cos(angle), 2.0 * math.sin(angle), 0.25 * (p % 3)))
+    graph = path_graph(seed, waypoints)
+    graph.add_relative(0, 1)
+    graph.add_relative(0, num_poses - 1)
+    for p in range(2, last_spoke + 1):
+        graph.add_relative(1, p)
+    graph.add_prior(0)
+    return graph
+
+
+def rate_case(name, num_poses, last_spoke, lanes, seed):
+    # The poses keep their numbers, since the minimum-degree order would take the hub last
+    # and leave no fill. Column 1 then holds every row below it, and the later columns are full.
+    text = ("%d poses around a hub at pose 1 and an edge from pose 0 to pose %d, numbered in place, "
+            "for the update rate at %d lanes." % (num_poses, num_poses - 1, lanes))
+    return Case(name, text, hub_graph(seed, num_poses, last_spoke), 1, keep_order=True, lanes=lanes)
 
 
 # ------------------------------------------------------------------ capacity --
@@ -483,6 +510,13 @@ def all_cases():
     cases.append(Case("rsqrt_sweep", "One prior a pose. The factorization pivots and the update's s1 and s2 "
                       "meet every rsqrt seed entry, one pivot has exponent field 4, and the last pose's "
                       "update divides an exact zero.", rsqrt_sweep_graph(), 1))
+
+    # update rate
+    cases.append(rate_case("rate_p24", 24, 23, 2, 51))
+    cases.append(rate_case("rate_p26", 26, 25, 2, 52))
+    cases.append(rate_case("rate6_p10", 10, 8, 6, 53))
+    cases.append(rate_case("rate6_p12", 12, 10, 6, 54))
+    cases.append(rate_case("rate6_p14", 14, 12, 6, 55))
 
     # configuration at start
     case = error_case("cfg_poses0", "No poses.", model.ERR_CONFIG, 0)

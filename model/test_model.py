@@ -12,7 +12,9 @@ import gen_cases
 import pgo_model as model
 
 CASES_DIR = gen_cases.CASES_DIR
-GOOD_CASES = ["small", "small2", "workload", "mapfill", "capacity", "pivot_sweep", "rsqrt_sweep"]
+GOOD_CASES = ["small", "small2", "workload", "mapfill", "capacity", "pivot_sweep", "rsqrt_sweep",
+              "rate_p24", "rate_p26", "rate6_p10", "rate6_p12", "rate6_p14"]
+RATE_CASES = {"rate_p24": 2, "rate_p26": 2, "rate6_p10": 6, "rate6_p12": 6, "rate6_p14": 6}
 ERROR_CASES = {
     "cfg_poses0": (model.ERR_CONFIG, 0),
     "cfg_poses257": (model.ERR_CONFIG, 0),
@@ -248,6 +250,16 @@ def test_mapfill_fills_map():
     ends = [model.diagonal_fields(case.map_words[j]) for j in range(case.num_poses)]
     assert sum(count for _, _, _, count in ends) == model.MAP_WORDS - case.num_poses
     assert max(pointer + count for _, _, pointer, count in ends) == model.MAP_WORDS
+
+
+@pytest.mark.parametrize("name", sorted(RATE_CASES))
+def test_rate_case_keeps_order(name):
+    case = CaseFiles(name)
+    last = case.num_poses - 1
+    columns = [[row for row, _, _ in model.column_entries(case.map_words, j)] for j in range(case.num_poses)]
+    assert columns[0] == [1, last]
+    assert all(columns[j] == list(range(j + 1, case.num_poses)) for j in range(1, case.num_poses))
+    assert case.params[6] == RATE_CASES[name]
 
 
 def test_capacity_fills_store():
