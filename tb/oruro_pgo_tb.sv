@@ -100,7 +100,13 @@ module oruro_pgo_tb;
   logic         ring_out_valid;
   logic [15:0]  scan_out;
 
+  // DESIGN_LANES builds the design at another lane count for the update rate runs. Without
+  // it the design keeps its default parameters, as the sign-off bench requires.
+`ifdef DESIGN_LANES
+  oruro_pgo #(.LANES(`DESIGN_LANES)) dut (
+`else
   oruro_pgo dut (
+`endif
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -656,6 +662,7 @@ module oruro_pgo_tb;
     case (test_name)
       "workload":         run_workload("workload");
       "capacity":         run_workload("capacity");
+      "rate":             run_rate();
       "mapfill":          run_mapfill();
       "errors_axi":       run_errors_axi();
       "errors_config":    run_errors_config();

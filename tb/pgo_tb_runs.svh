@@ -84,6 +84,54 @@
       fail($sformatf("STATUS.done cleared by the IRQ write (STATUS %h); it is sticky until START", status));
   endtask
 
+  // ================================================================== update rate
+  // One job of a rate case, by default the one made for the lanes in HWCFG. The run prints
+  // no FIGURE line, because the throughput figure is taken from the workload run alone.
+  localparam int LANE_CYCLES_LIMIT = 216;
+
+  task automatic run_rate();
+    logic [31:0] updates;
+    logic [31:0] update_cycles;
+    longint      lane_cycles;
+    real         interval;
+
+    reset_both();
+    check_identity();
+    traffic_on();
+    load_case(case_or((lanes == 6) ? "rate6_p10" : "rate_p24"));
+    if (case_lanes != 0 && case_lanes != lanes)
+      fail($sformatf("case %s was made for %0d lanes, the design has %0d", case_name, case_lanes, lanes));
+    if (case_code != ERR_NONE || case_updates === 32'hFFFF_FFFF)
+      fail($sformatf("case %s has no clean job with a known update count, so the rate cannot be checked", case_name));
+    place_case(case_poses, 1, case_iters == 0);
+    program_job(case_poses, case_edges, case_iters);
+    start_job();
+    wait_job_end(64'd4_000_000);
+    check_status(ERR_NONE, case_name);
+    if (dram.map_reads != 1)
+      fail($sformatf("%s: the map was read %0d times in one job", case_name, dram.map_reads));
+
+    // counters
+    csr_read(CSR_UPD_COUNT, updates);
+    csr_read(CSR_UPD_CYCLES, update_cycles);
+    lane_cycles = longint'(lanes) * longint'(update_cycles);
+    interval    = (updates == 0) ? 0.0 : real'(update_cycles) / real'(updates);
+    note($sformatf("%s: N %0d, UPD_COUNT %0d, UPD_CYCLES %0d, N x interval %.2f, limit %0d x UPD_COUNT = %0d",
+                   case_name, lanes, updates, update_cycles, lanes * interval,
+                   LANE_CYCLES_LIMIT, LANE_CYCLES_LIMIT * longint'(updates)));
+
+    compare_poses(1, case_name);
+    if (updates !== case_updates)
+      fail($sformatf("%s: UPD_COUNT %0d, the case expects %0d", case_name, updates, case_updates));
+    if (updates == 0 || update_cycles == 0)
+      fail($sformatf("%s: no update was counted, so no interval can be measured", case_name));
+    if (lane_cycles > LANE_CYCLES_LIMIT * longint'(updates))
+      fail($sformatf("%s: N x UPD_CYCLES = %0d exceeds %0d x UPD_COUNT = %0d (N x interval %.2f)",
+                     case_name, lane_cycles, LANE_CYCLES_LIMIT, LANE_CYCLES_LIMIT * longint'(updates),
+                     lanes * interval));
+    clear_interrupts(ERR_NONE);
+  endtask
+
   // ================================================================== mapfill
   // A full mapfill job takes about 700,000 cycles, beyond the time the runs are given,
   // so the full map goes through LOAD and STORE, and the small case runs with its
