@@ -233,7 +233,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 
 SIGNOFF_OUT   := build/signoff
 
-.PHONY: test-model test-units bench mutants coverage cases full-job sram-writes
+.PHONY: test-model test-units bench mutants coverage cases full-job sram-writes update-rate
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/
@@ -286,6 +286,11 @@ full-job:
 # bench may not hold, so it counts for neither coverage nor mutants.
 sram-writes:
 	bash tests/sram_writes/run.sh
+
+# The rate jobs at the built lanes take about 20 s of simulation each, too long for
+# the bench, so they run here beside the jobs of a bench built at six lanes.
+update-rate:
+	bash tests/update_rate/run.sh
 
 # ---- hand-off views -------------------------------------------------------
 
@@ -462,7 +467,7 @@ CI_DIR        := build/ci
 
 # The simulation steps and the layout steps run side by side, each group in
 # order, and every step runs so that one report shows all failures.
-CI_SIM_STEPS    := test-model test-units bench sram-writes coverage mutants
+CI_SIM_STEPS    := test-model test-units bench sram-writes update-rate coverage mutants
 CI_LAYOUT_STEPS := flow check-route check-floorplan equiv scan-shift-routed xprop early
 
 .PHONY: ci ci-sim ci-layout

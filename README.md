@@ -171,7 +171,7 @@ platform of the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model and unit tests, the testbench, the SRAM write check (`make sram-writes`), coverage and mutants through sign-off, and side by side the flow through the ECO stage with its routed-design check, the floorplan and scan check, equivalence, the scan shift and reset simulations and the early sign-off |
+| `make ci` | the test command of continuous integration: model and unit tests, the testbench, the SRAM write check (`make sram-writes`), the update rate jobs at 2 and 6 lanes (`make update-rate`), coverage and mutants through sign-off, and side by side the flow through the ECO stage with its routed-design check, the floorplan and scan check, equivalence, the scan shift and reset simulations and the early sign-off |
 | `make flow gds` | synthesis to routed database and GDS under `build/flow/`, each stage redone only when its inputs' content changes |
 | `make signoff` | the flow, the whole sign-off run with `--record` (12 jobs) and the project's own checks of what sign-off does not measure (equivalence, scan shift, reset test, clock report, bus plan, floorplan, routed design, bank latencies, full-capacity job, hand-off views) |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks |
