@@ -47,6 +47,12 @@ module pgo_seq_stream #(
   // Descriptor walk: L_a = entry p, L_b = entry q, target (e_p, e_q)
   // ---------------------------------------------------------------------------
 
+  // The queue's lead covers the longest run of seek words against the rounds
+  localparam QUEUE_DEPTH = (LANES <= 3) ? 4 : 32;
+  localparam QUEUE_BITS  = (LANES <= 3) ? 2 : 5;
+  localparam SEEK_DEPTH  = 8;
+  localparam [QUEUE_BITS:0] QUEUE_FULL = QUEUE_DEPTH;
+
   localparam [3:0] WALK_IDLE   = 4'd0;
   localparam [3:0] WALK_Q      = 4'd1;
   localparam [3:0] WALK_QDATA  = 4'd2;
@@ -54,88 +60,122 @@ module pgo_seq_stream #(
   localparam [3:0] WALK_P      = 4'd4;
   localparam [3:0] WALK_PDATA  = 4'd5;
   localparam [3:0] WALK_SEEK   = 4'd6;
-  localparam [3:0] WALK_SDATA  = 4'd7;
   localparam [3:0] WALK_EMIT   = 4'd8;
   localparam [3:0] WALK_WAIT   = 4'd9;
 
-  reg  [3:0] walk_state;
-  reg  [3:0] walk_return;
-  reg  [9:0] q_index;
-  reg  [9:0] p_index;
-  reg  [7:0] row_q;
-  reg  [3:0] lb_bank;
-  reg  [6:0] lb_slot;
-  reg  [7:0] row_p;
-  reg  [3:0] la_bank;
-  reg  [6:0] la_slot;
-  reg  [3:0] diag_bank;
-  reg  [6:0] diag_slot;
-  reg  [9:0] seek_pointer;
-  reg  [9:0] seek_left;
-  reg        seek_valid;
-  reg  [7:0] seek_row;
-  reg  [3:0] seek_bank;
-  reg  [6:0] seek_slot;
-  reg        map_request;
-  reg  [9:0] map_address;
+  reg  [3:0]  walk_state;
+  reg  [3:0]  walk_return;
+  reg  [30:0] walk_word;
+  reg         walk_done;
+  reg  [9:0]  q_index;
+  reg  [9:0]  p_index;
+  reg  [7:0]  row_q;
+  reg  [3:0]  lb_bank;
+  reg  [6:0]  lb_slot;
+  reg  [7:0]  row_p;
+  reg  [3:0]  la_bank;
+  reg  [6:0]  la_slot;
+  reg         target_found;
+  reg  [3:0]  target_bank;
+  reg  [6:0]  target_slot;
+  reg         map_request;
+  reg  [9:0]  map_address;
 
   assign map_bus = {map_request, map_address} & {11{map_request}};
 
-  // Descriptor queue, two entries
-  reg  [1:0]  queue_fill;
-  reg         queue_head;
-  reg  [41:0] queue_entry [0:1];
-  wire        queue_pop;
-  wire [41:0] queue_out = queue_entry[queue_head];
-  wire        queue_push = (walk_state == WALK_EMIT) & (queue_fill != 2'd2);
+  // Seek stream: column e_q's entry words, one read a cycle into a FIFO
+  reg         seek_open;
+  reg  [9:0]  seek_pointer;
+  reg  [9:0]  seek_left;
+  reg         seek_epoch;
+  reg  [3:0]  seek_pending;
+  reg         request_seek;
+  reg         request_epoch;
+  reg  [2:0]  tag_seek;
+  reg  [2:0]  tag_epoch;
+  reg  [2:0]  seek_head;
+  reg  [3:0]  seek_fill;
+  reg  [18:0] seek_entry [0:SEEK_DEPTH-1];
+  reg         seek_pop;
 
-  wire        target_diag = (p_index == q_index);
-  wire        target_found = target_diag | (seek_valid & (seek_row == row_p));
-  wire [3:0]  target_bank = target_diag ? diag_bank : seek_bank;
-  wire [6:0]  target_slot = target_diag ? diag_slot : seek_slot;
-  wire [41:0] descriptor = {row_q, target_found, target_bank, target_slot, la_bank, la_slot, lb_bank, lb_slot};
+  // The map answers three cycles after the request is on the bus
+  wire        seek_answer = tag_seek[2];
+  wire        seek_fresh = seek_answer & (tag_epoch[2] == seek_epoch);
+  wire [18:0] seek_head_entry = seek_entry[seek_head];
+  wire [7:0]  seek_row = seek_head_entry[18:11];
+  wire        walk_reads = (walk_state == WALK_Q) | (walk_state == WALK_QDATA) | (walk_state == WALK_P);
+  wire        seek_issue = seek_open & (seek_left != 10'd0) & ~walk_reads &
+                           ({1'b0, seek_fill} + {1'b0, seek_pending} < SEEK_DEPTH);
+  wire [2:0]  seek_tail = seek_head + seek_fill[2:0];
+
+  // Descriptor queue
+  reg  [QUEUE_BITS:0]   queue_fill;
+  reg  [QUEUE_BITS-1:0] queue_head;
+  reg  [41:0]           queue_entry [0:QUEUE_DEPTH-1];
+  wire                  queue_pop;
+  wire [41:0]           queue_out = queue_entry[queue_head];
+  wire                  queue_full = (queue_fill == QUEUE_FULL);
+  wire                  queue_push = (walk_state == WALK_EMIT) & ~queue_full;
+  wire [QUEUE_BITS-1:0] queue_tail = queue_head + queue_fill[QUEUE_BITS-1:0];
+  wire [41:0]           descriptor = {row_q, target_found, target_bank, target_slot, la_bank, la_slot, lb_bank, lb_slot};
 
   always @(posedge clk) begin
     if (rst | kill) begin
       walk_state <= WALK_IDLE;
+      walk_done <= 1'b0;
       map_request <= 1'b0;
+      request_seek <= 1'b0;
+      seek_open <= 1'b0;
+      seek_epoch <= 1'b0;
     end
     else begin
       map_request <= 1'b0;
+      request_seek <= 1'b0;
       case (walk_state)
         WALK_IDLE: begin
-          if (go && list_count != 10'd0) begin
-            q_index <= 10'd0;
-            walk_state <= WALK_Q;
+          if (go) begin
+            walk_done <= 1'b0;
+            if (list_count != 10'd0) begin
+              q_index <= 10'd0;
+              walk_state <= WALK_Q;
+            end
           end
         end
 
+        // A new q drops the seek words of the last one
         WALK_Q: begin
           map_request <= 1'b1;
           map_address <= list_pointer + q_index;
+          seek_open <= 1'b0;
+          seek_epoch <= ~seek_epoch;
           walk_return <= WALK_QDATA;
           walk_state <= WALK_WAIT;
         end
 
+        // Entry q is also entry p of the diagonal target
         WALK_QDATA: begin
-          row_q <= map_data[18:11];
-          lb_bank <= map_data[3:0];
-          lb_slot <= map_data[10:4];
+          row_q <= walk_word[18:11];
+          lb_bank <= walk_word[3:0];
+          lb_slot <= walk_word[10:4];
+          row_p <= walk_word[18:11];
+          la_bank <= walk_word[3:0];
+          la_slot <= walk_word[10:4];
           map_request <= 1'b1;
-          map_address <= {2'd0, map_data[18:11]};
+          map_address <= {2'd0, walk_word[18:11]};
           walk_return <= WALK_DIAG;
           walk_state <= WALK_WAIT;
         end
 
         // Column e_q: diagonal place and the list to seek targets in
         WALK_DIAG: begin
-          diag_bank <= map_data[3:0];
-          diag_slot <= map_data[10:4];
-          seek_pointer <= map_data[20:11];
-          seek_left <= map_data[30:21];
-          seek_valid <= 1'b0;
+          target_found <= 1'b1;
+          target_bank <= walk_word[3:0];
+          target_slot <= walk_word[10:4];
+          seek_pointer <= walk_word[20:11];
+          seek_left <= walk_word[30:21];
+          seek_open <= 1'b1;
           p_index <= q_index;
-          walk_state <= WALK_P;
+          walk_state <= WALK_EMIT;
         end
 
         WALK_P: begin
@@ -146,41 +186,30 @@ module pgo_seq_stream #(
         end
 
         WALK_PDATA: begin
-          row_p <= map_data[18:11];
-          la_bank <= map_data[3:0];
-          la_slot <= map_data[10:4];
-          walk_state <= (p_index == q_index) ? WALK_EMIT : WALK_SEEK;
-        end
-
-        // Both lists are sorted, so the seek only moves forward
-        WALK_SEEK: begin
-          if (seek_valid && seek_row >= row_p) begin
-            walk_state <= WALK_EMIT;
-          end
-          else if (seek_left == 10'd0) begin
-            seek_valid <= 1'b0;
-            walk_state <= WALK_EMIT;
-          end
-          else begin
-            map_request <= 1'b1;
-            map_address <= seek_pointer;
-            seek_pointer <= seek_pointer + 10'd1;
-            seek_left <= seek_left - 10'd1;
-            walk_return <= WALK_SDATA;
-            walk_state <= WALK_WAIT;
-          end
-        end
-
-        WALK_SDATA: begin
-          seek_valid <= 1'b1;
-          seek_row <= map_data[18:11];
-          seek_bank <= map_data[3:0];
-          seek_slot <= map_data[10:4];
+          row_p <= walk_word[18:11];
+          la_bank <= walk_word[3:0];
+          la_slot <= walk_word[10:4];
           walk_state <= WALK_SEEK;
         end
 
+        // Both lists are sorted, so the seek only moves forward; a row past e_p is kept
+        WALK_SEEK: begin
+          if (seek_fill != 4'd0) begin
+            if (seek_row >= row_p) begin
+              target_found <= (seek_row == row_p);
+              target_bank <= seek_head_entry[3:0];
+              target_slot <= seek_head_entry[10:4];
+              walk_state <= WALK_EMIT;
+            end
+          end
+          else if (seek_left == 10'd0 && seek_pending == 4'd0) begin
+            target_found <= 1'b0;
+            walk_state <= WALK_EMIT;
+          end
+        end
+
         WALK_EMIT: begin
-          if (queue_fill != 2'd2) begin
+          if (!queue_full) begin
             if (p_index + 10'd1 != list_count) begin
               p_index <= p_index + 10'd1;
               walk_state <= WALK_P;
@@ -190,32 +219,74 @@ module pgo_seq_stream #(
               walk_state <= WALK_Q;
             end
             else begin
+              seek_open <= 1'b0;
+              walk_done <= 1'b1;
               walk_state <= WALK_IDLE;
             end
           end
         end
 
         WALK_WAIT: begin
-          if (map_valid)
+          if (map_valid && !seek_answer) begin
+            walk_word <= map_data[30:0];
             walk_state <= walk_return;
+          end
         end
 
         default: walk_state <= WALK_IDLE;
       endcase
+
+      if (seek_issue) begin
+        map_request <= 1'b1;
+        map_address <= seek_pointer;
+        request_seek <= 1'b1;
+        seek_pointer <= seek_pointer + 10'd1;
+        seek_left <= seek_left - 10'd1;
+      end
+    end
+  end
+
+  // Words below e_p are passed, one a cycle
+  always @(*) begin
+    seek_pop = (walk_state == WALK_SEEK) & (seek_fill != 4'd0) & (seek_row <= row_p);
+  end
+
+  always @(posedge clk) begin
+    request_epoch <= seek_epoch;
+    tag_epoch <= {tag_epoch[1:0], request_epoch};
+    if (rst | kill) begin
+      tag_seek <= 3'd0;
+      seek_pending <= 4'd0;
+      seek_fill <= 4'd0;
+      seek_head <= 3'd0;
+    end
+    else begin
+      tag_seek <= {tag_seek[1:0], map_request & request_seek};
+      seek_pending <= seek_pending + {3'd0, seek_issue} - {3'd0, seek_answer};
+      if (seek_fresh)
+        seek_entry[seek_tail] <= map_data[18:0];
+      if (walk_state == WALK_Q) begin
+        seek_fill <= 4'd0;
+      end
+      else begin
+        if (seek_pop)
+          seek_head <= seek_head + 3'd1;
+        seek_fill <= seek_fill + {3'd0, seek_fresh} - {3'd0, seek_pop};
+      end
     end
   end
 
   always @(posedge clk) begin
     if (rst | kill) begin
-      queue_fill <= 2'd0;
-      queue_head <= 1'b0;
+      queue_fill <= {(QUEUE_BITS + 1){1'b0}};
+      queue_head <= {QUEUE_BITS{1'b0}};
     end
     else begin
       if (queue_push)
-        queue_entry[queue_head ^ queue_fill[0]] <= descriptor;
+        queue_entry[queue_tail] <= descriptor;
       if (queue_pop)
-        queue_head <= ~queue_head;
-      queue_fill <= queue_fill + {1'b0, queue_push} - {1'b0, queue_pop};
+        queue_head <= queue_head + {{(QUEUE_BITS - 1){1'b0}}, 1'b1};
+      queue_fill <= queue_fill + {{QUEUE_BITS{1'b0}}, queue_push} - {{QUEUE_BITS{1'b0}}, queue_pop};
     end
   end
 
@@ -258,6 +329,7 @@ module pgo_seq_stream #(
   reg  [1:0]  word_last;
   reg  [3:0]  load_age;
   reg         prep_ready;
+  reg         primed;
   reg         second_op;
   reg         stream_active;
   reg         finished;
@@ -288,6 +360,14 @@ module pgo_seq_stream #(
   reg         round_take;
 
   assign queue_pop = (prep_state == PREP_HOLD);
+
+  // A column's first round waits until the queue is full or the walk is over
+  always @(posedge clk) begin
+    if (rst | kill | go)
+      primed <= 1'b0;
+    else if (queue_full | walk_done)
+      primed <= 1'b1;
+  end
 
   always @(posedge clk) begin
     if (rst | kill) begin
@@ -324,7 +404,7 @@ module pgo_seq_stream #(
 
         // C rows of the running round are read in its first pass, so loads wait for cycle 3
         PREP_DEAL: begin
-          if (!prep_ready && (!round_running || round_cycle >= 6'd2)) begin
+          if (primed && !prep_ready && (!round_running || round_cycle >= 6'd2)) begin
             next_items <= round_items;
             deal_valid <= 1'b1;
             prep_op <= next_op;
@@ -343,7 +423,7 @@ module pgo_seq_stream #(
           if (prep_op != popped) begin
             prep_state <= PREP_A;
           end
-          else if (queue_fill != 2'd0) begin
+          else if (queue_fill != {(QUEUE_BITS + 1){1'b0}}) begin
             op_column[prep_id] <= queue_out[41:34];
             op_found[prep_id] <= queue_out[33];
             op_t_bank[prep_id] <= queue_out[32:29];
