@@ -44,12 +44,12 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | depended on timing.                          |          |                                          |                                  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | O3/L3 | With one A row per lane, an update took 72   | serious  | Output rows are dealt to the lanes from  | workload at the built N = 2.     |
-|       | cycles at N = 4 against 54, and 72 cycles at |          | a continuous stream of updates, with     | Simulation of a 268-update case  |
-|       | N = 5 against 43.2.                          |          | buffered B and C registers. The mean     | at N = 2 to 6 (108.0, 72.0,      |
-|       |                                              |          | interval is 216/N where N divides 6,     | 54.81, 44.33, 36.0).             |
-|       |                                              |          | which includes the built N = 2. At N = 4 |                                  |
+|       | cycles at N = 4 against 54, and 72 cycles at |          | a continuous stream of updates, with     | The workload job at N = 2 to 6   |
+|       | N = 5 against 43.2.                          |          | buffered B and C registers. The mean     | (108.0, 72.0, 54.71, 44.75,      |
+|       |                                              |          | interval is 216/N where N divides 6,     | 36.0, run 20). make update-rate  |
+|       |                                              |          | which includes the built N = 2. At N = 4 | at N = 2 and 6.                  |
 |       |                                              |          | and 5 the partly filled last round of    |                                  |
-|       |                                              |          | each column adds 1.5% and 2.6%.          |                                  |
+|       |                                              |          | each column adds 1.3% and 3.6%.          |                                  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | O4    | Poses, the right-hand side, the AXI read     | serious  | The centre operand select takes all four | workload (every operand source). |
 |       | FIFO and the C accumulators had no path to   |          | sources, the write-back reaches pose and | Full store capacity only in the  |

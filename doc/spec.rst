@@ -643,18 +643,18 @@ At N = 6 lane l always computes row l and every round holds exactly one
 update. At the built N = 2 every update fills exactly three rounds.
 
 Because columns do not overlap, the last round of a column is only partly
-filled when N does not divide the 6c rows of its c updates. Simulation of a
-24-pose case with 268 updates at each N gives the intervals below. The specification's limit
-of 216 lane-cycles an update is met where N divides 6 and missed at N = 4
-and 5.
+filled when N does not divide the 6c rows of its c updates. The workload job
+of the testbench (18 poses, 177 updates) gives the intervals below at each N
+(run 20). The specification's limit of 216 lane-cycles an update is met where
+N divides 6 and missed at N = 4 and 5.
 
 =====  ==========  ================  ==================
 N      216/N       Interval (sim.)   N x interval
 =====  ==========  ================  ==================
 2      108         108.00            216.0
 3      72          72.00             216.0
-4      54          54.81             219.2
-5      43.2        44.33             221.7
+4      54          54.71             218.8
+5      43.2        44.75             223.7
 6      36          36.00             216.0
 =====  ==========  ================  ==================
 
@@ -663,6 +663,21 @@ use 25% of the read issue slots and 8% of the write-back slots, and at N = 2
 they use 8% and 3%. The A rows,
 the shared B block (three slots) and the C accumulators are buffered, so
 operand loads and write-back overlap the rounds.
+
+The rounds do not wait for the block map. The descriptor walk of the stream
+finds the targets of section 4.4 ahead of the rounds. For a new q it reads
+entry q and the diagonal word of column e_q, for each further p it reads entry
+p, and it reads the entry words of column e_q as a stream, one a cycle, ahead
+of the seek. Besides the words that its seek passes, a descriptor takes 12
+cycles at a new q and 8 otherwise (run 20), and each word passed takes one
+cycle more. Descriptors wait in a queue of 4 at N of 3 or less and of 32
+above, and the first round of a column starts when the queue is full or the
+walk of the column is over. A q with m updates seeks in one column of at most
+254 entry words, and it can fall behind its m updates only if it passes more
+words than they leave. Because m differs from one q to the next and the map
+lists at most 1,020 - P blocks beside the diagonal ones, the walk falls behind
+by at most 58 cycles in a column at N = 2, 198 at N = 3 and 522 at N = 6. A
+full queue holds 432, 288 and 1,152 cycles of rounds.
 
 Two counters measure the rate. UPD_COUNT counts the updates issued, including
 those whose target the map lacks, so a job issues
