@@ -105,21 +105,25 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 route_changes $block $before 1
 
-# round 2: slew on the rerouted nets
+# later rounds: slew and setup on the rerouted nets
 # Nets routed again can detour around the congested centre band and break the
 # slew limit (R14: a 48 um net routed 223 um long, 744.9 ps). Those are found
-# in the new extraction and mended once more.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/round_1.spef
-read_spef $out_dir/round_1.spef
-set slew_misses [sta::max_slew_violation_count]
-puts "eco round 2: $slew_misses slew misses after round 1"
-if {$slew_misses > 0} {
+# in the new extraction and mended again, with setup by sizing alone, until a
+# round leaves none or the rounds run out.
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out_dir/round_[expr {$round - 1}].spef
+    read_spef $out_dir/round_[expr {$round - 1}].spef
+    set slew_misses [sta::max_slew_violation_count]
+    set setup_slack [sta::worst_slack -max -corner slow]
+    puts "eco round $round: $slew_misses slew misses, worst setup [format %.1f $setup_slack] ps after round [expr {$round - 1}]"
+    if {$slew_misses == 0 && $setup_slack >= 0.0} break
     set before [cell_snapshot $block]
     global_route -start_incremental
     repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
-    route_changes $block $before 2
+    route_changes $block $before $round
 }
 
 # ---- fill -----------------------------------------------------------------

@@ -129,3 +129,4 @@ set route_layer_adjustment 0.25
 set route_hold_margin      20.0
 set eco_hold_margin        10.0
 set eco_setup_margin       10.0
+set eco_rounds             4
