@@ -136,7 +136,7 @@ region as wide as the bank's macros and 30 um deep from the band edge. The
 regions are removed before legalisation, so that clock and repair buffers can
 stand among the station registers. The write data station of each bank and
 its clock gate join the bank's group as well. The setting is on from
-run R14, and in the closing run R16.
+run R14, and in the closing run R17.
 
 ===========
 4. Segments
@@ -253,35 +253,40 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The closing run R16 passes all 91 segments with its extracted parasitics
-(SPEF) and propagated clocks, and no station lies beyond its reach (run 17).
-The outcome by kind of segment is listed below. Repeaters are the buffers and
-inverters on the worst path of each segment after routing.
+The closing run R17 passes all 91 segments with its extracted parasitics
+(SPEF) and propagated clocks, and no station lies beyond its reach (run 20).
+The slacks rest on the typical-only SRAM view with its 10% derate, so they are
+estimates. The outcome by kind of segment is listed below. Repeaters are the
+buffers and inverters on the worst path of each segment after routing.
 
 ========================================  =====  =====  ===========  ==========  ===========
 Segment                                   Rows   Pass   Worst slack  Repeaters   Longest
                                                         (ps)         found       (um)
 ========================================  =====  =====  ===========  ==========  ===========
-Command, issue to bank command            12     12     76.4         2 to 4      279
-Command, row write to bank command        12     12     112.4        3 to 5      272
-Command, bank command to SRAM             12     12     183.8        2 to 4      96
-Read data, SRAM to bank read              12     12     190.6        0 to 2      82
-Read data, bank read to centre            12     12     68.4         4 to 8      264
-Read data, centre to operand              1      1      99.4         1           58
-Write data, result to centre write        1      1      223.1        4           32
-Command, result to centre write           1      1      433.1        1           3
-Write data, centre write to row write     2      2      387.0        1           34
-Command, centre write to row write        2      2      298.1        1           13
-Write data, row write to bank command     12     12     11.0         3 to 7      304
-Write data, bank command to SRAM          12     12     299.5        3 to 6      62
+Command, issue to bank command            12     12     143.4        0 to 4      295
+Command, row write to bank command        12     12     109.1        1 to 6      302
+Command, bank command to SRAM             12     12     332.9        2 to 6      96
+Read data, SRAM to bank read              12     12     303.0        0 to 1      82
+Read data, bank read to centre            12     12     50.3         5 to 8      260
+Read data, centre to operand              1      1      23.8         4           56
+Write data, result to centre write        1      1      296.4        3           29
+Command, result to centre write           1      1      424.0        1           4
+Write data, centre write to row write     2      2      415.2        1           31
+Command, centre write to row write        2      2      292.6        1           17
+Write data, row write to bank command     12     12     62.4         3 to 6      303
+Write data, bank command to SRAM          12     12     237.3        1 to 5      62
 Total                                     91     91
 ========================================  =====  =====  ===========  ==========  ===========
 
-The write data segment from the row write station to bank 0's command
-station, the longest of the plan at 304 um, has the least slack (11.0 ps).
-On the worst paths of the 48 long segments, M6 is among the two layers with
-the most wire on 42 and M7 on 28. The routed repeater count is above the
-planned one on 47 of the 48 long segments and equal on the other.
+The read data segment from the centre register to the operand registers has
+the least slack (23.8 ps). On the worst paths of the 48 long segments, M6 is
+among the two layers with the most wire on 44 and M7 on 21. The routed
+repeater count is above the planned one on 41 of the 48 long segments, equal
+on 5 and below on 2.
+
+In R16 (run 17), built from the RTL before the update stream's change, the
+least slack was 11.0 ps, on the write data segment from the row write station
+to bank 0's command station.
 
 In R14 (run 15), routed from the same placement before the grid change of
 the block specification, section 9.7 (Power grid), the least slack was
@@ -299,7 +304,7 @@ Bank   L_RD (cycles, limit 6)   L_WB (cycles, limit 6)
 0-11   5                        4
 =====  =======================  =======================
 
-The full report of ``make bus-plan`` on R16 follows, one row per segment
+The full report of ``make bus-plan`` on R17 follows, one row per segment
 with its width, stations, length, worst slack, planned and found repeaters,
 and planned and used layers.
 

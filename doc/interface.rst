@@ -488,19 +488,19 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R16 (run 17), which prints the range for each interface.
+on the routed run R17 (run 20), which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
 =======  ===========  ===============  ===============  ===================================
-SS       403.9        305.0            459.2            AXI input hold, interrupt hold
-TT       311.1        263.5            345.7            AXI input hold, AXI output hold
-FF       262.2        238.0            288.8            AXI input hold, AXI output hold
+SS       404.5        326.7            469.7            AXI input hold, AXI output hold
+TT       315.3        270.8            365.9            AXI input hold, AXI output hold
+FF       268.5        244.6            297.9            AXI input hold, AXI output hold
 =======  ===========  ===============  ===============  ===================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
-interface fails: AXI inputs miss hold by about 238 ps at FF, and the AXI
-outputs miss setup by about 190 ps at SS (R16). The SoC clock tree
+interface fails: AXI inputs miss hold by about 245 ps at FF, and the AXI
+outputs miss setup by about 227 ps at SS (R17). The SoC clock tree
 must reach the router within the window at every corner. The figures move
 with every change of the block's clock tree and must be agreed with the SoC
 owner. They have not been agreed yet.
@@ -622,7 +622,7 @@ Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 --------
 
 Every signal pin lies on the edge planned in section 1, as the table below
-gives it for the routed run R16. The exact shape of each pin is in the
+gives it for the routed run R17. The exact shape of each pin is in the
 abstract view.
 
 .. include:: pins.rst
@@ -666,13 +666,12 @@ while one is in service gets an error response, and a third is dropped (section
 The block has 16 scan chains of muxed scan flops, stitched by placement. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
 (``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
-length inverts. The chains are listed below for R16.
+length inverts. The chains are listed below for R17.
 
 ========  ============  =========  ==================================
 Chain     Clock         Flops      Ports
 ========  ============  =========  ==================================
-0 to 11   ``clk``       2,007      ``scan_in[n]``, ``scan_out[n]``
-12 to 14  ``clk``       2,006      ``scan_in[n]``, ``scan_out[n]``
+0 to 14   ``clk``       2,025      ``scan_in[n]``, ``scan_out[n]``
 15        ``ring_clk``  369        ``scan_in[15]``, ``scan_out[15]``
 ========  ============  =========  ==================================
 
