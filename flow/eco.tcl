@@ -126,6 +126,60 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
     route_changes $block $before $round
 }
 
+# ---- port buffers ---------------------------------------------------------
+
+# An input port whose loads include a cell other than a buffer or an
+# inverter, and an output port driven by such a cell, get a buffer of their
+# own beside the pin, so that a buffer stands at each port that switches. The
+# placement stage buffers the ports that meet logic gates and leaves those
+# that meet only flops, which then have a buffer only where repair put one:
+# on R17 rst_n still met its synchroniser's first flop directly. The clocks
+# are built by the tree stages, and scan_en holds one value in each mode.
+proc unbuffered_ports {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[regexp {^(clk|ring_clk|scan_en)$} [$bterm getName]]} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+set ports [unbuffered_ports $block]
+if {[llength $ports]} {
+    set before [cell_snapshot $block]
+    global_route -start_incremental
+    set dbu  [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    foreach bterm $ports {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set name [$bterm getName]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
+                -location [list $x $y] -buffer_name port_buffer]
+        } else {
+            set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $name] \
+                -location [list $x $y] -buffer_name port_buffer]
+        }
+        set_dont_touch $buffer
+        puts "eco ports: $name buffered by [get_full_name $buffer]"
+    }
+    route_changes $block $before [expr {$eco_rounds + 1}]
+}
+set left [unbuffered_ports $block]
+puts "eco ports: [llength $ports] ports buffered, [llength $left] left unbuffered"
+if {[llength $left]} { error "eco: ports still without a buffer: [lmap bterm $left {$bterm getName}]" }
+
 # ---- fill -----------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
