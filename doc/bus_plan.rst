@@ -136,7 +136,7 @@ region as wide as the bank's macros and 30 um deep from the band edge. The
 regions are removed before legalisation, so that clock and repair buffers can
 stand among the station registers. The write data station of each bank and
 its clock gate join the bank's group as well. The setting is on from
-run R14, and in the closing run R17.
+run R14, and in the closing run R18.
 
 ===========
 4. Segments
@@ -253,7 +253,7 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The closing run R17 passes all 91 segments with its extracted parasitics
+The closing run R18 passes all 91 segments with its extracted parasitics
 (SPEF) and propagated clocks, and no station lies beyond its reach (run 20).
 The slacks rest on the typical-only SRAM view with its 10% derate, so they are
 estimates. The outcome by kind of segment is listed below. Repeaters are the
@@ -304,7 +304,7 @@ Bank   L_RD (cycles, limit 6)   L_WB (cycles, limit 6)
 0-11   5                        4
 =====  =======================  =======================
 
-The full report of ``make bus-plan`` on R17 follows, one row per segment
+The full report of ``make bus-plan`` on R18 follows, one row per segment
 with its width, stations, length, worst slack, planned and found repeaters,
 and planned and used layers.
 

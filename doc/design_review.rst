@@ -119,9 +119,9 @@ selected by name (``+test=NAME``) in the top-level testbench.
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
 |       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
-|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present: insertion 437.7 ps and  |
-|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 59.0 ps at SS on R16 (run   |
-|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | 17), trunk and H-tree within     |
+|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present: insertion 434.4 ps and  |
+|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 51.5 ps at SS on R18 (run   |
+|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | 20), trunk and H-tree within     |
 |       | the root buffer.                             |          | budget.                                  | budget, leaf part over.          |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B2    | The 680 ps stage budget assumed 86 ps of     | serious  | The budget is about 590 ps of nominal    | Routed and extracted design at   |
@@ -133,7 +133,7 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | AND-OR trees at the inner end of each        |          | The read stations hold zero when idle,   | route overflow). Bus plan check  |
 |       | quadrant put 1,960 wires through one cut.    |          | so the select is an OR chain that meets  | on the routed design: every      |
 |       |                                              |          | at the row centre, and every cut carries | segment has positive slack, and  |
-|       |                                              |          | one 384-bit bus.                         | all 91 pass on R16 (run 17).     |
+|       |                                              |          | one 384-bit bus.                         | all 91 pass on R18 (run 20).     |
 |       |                                              |          |                                          | Before the station regions 23 of |
 |       |                                              |          |                                          | 91 failed on station placement.  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

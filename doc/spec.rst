@@ -952,36 +952,37 @@ where it is 23.4 ps per 100 um, with a far-end slew under 50 ps. Steps of
 of which 49 ps are the pin's driver and the root.
 
 The insertion delay from the corner pin is budgeted by part of the clock
-path as follows. The measured columns are the routed runs R13, R14 and R16
+path as follows. The measured columns are the routed runs R14, R16 and R18
 at SS, each split along the path of its latest register (``make
 clock-report``). R14 holds the bank stations near their banks during global
-placement (section 9.4), and R16 has the placement and tree settings of R14
-with the grid of section 9.7. The routing row is the change of the latest
-arrival from the tree stage to the routed layout.
+placement (section 9.4), R16 has the placement and tree settings of R14
+with the grid of section 9.7, and R18 is R16's flow on the present RTL, with
+the port buffer step of the ECO stage. The routing row is the change of the
+latest arrival from the tree stage to the routed layout.
 
 ==========================================  ========  ==================  ==================  ==================
-Part                                        Budget    R13 at SS           R14 at SS           R16 at SS
+Part                                        Budget    R14 at SS           R16 at SS           R18 at SS
 ==========================================  ========  ==================  ==================  ==================
-Port driver and trunk, pin to centre        165       162.3               158.5               158.6
-H-tree, centre to tap output                55        51.6                49.9                49.7
-Tap output to clock gate                    75        148.7 (3 buffers)   123.9 (3 buffers)   113.1 (3 buffers)
-Clock gate                                  25        37.9                25.2                20.5
-Behind the gate                             40        82.0 (2 buffers)    81.8 (2 buffers)    96.0 (2 buffers)
-Routing over the tree-stage estimate        20        (within the above)  16.3 (within the    14.7 (within the
-                                                                          above)              above)
-Total (specification's limit)               380       482.6               439.3               437.7
+Port driver and trunk, pin to centre        165       158.5               158.6               155.8
+H-tree, centre to tap output                55        49.9                49.7                48.7
+Tap output to clock gate                    75        123.9 (3 buffers)   113.1 (3 buffers)   124.5 (3 buffers)
+Clock gate                                  25        25.2                20.5                21.8
+Behind the gate                             40        81.8 (2 buffers)    96.0 (2 buffers)    83.6 (2 buffers)
+Routing over the tree-stage estimate        20        16.3 (within the    14.7 (within the    18.4 (within the
+                                                      above)              above)              above)
+Total (specification's limit)               380       439.3               437.7               434.4
 ==========================================  ========  ==================  ==================  ==================
 
 The trunk, the H-tree and the gate meet their parts. Between the tap and the
-register the latest path of R14 takes 230.9 ps against 140, through five
-buffers, three above its clock gate and two behind it, and that of R16
-229.6 ps through the same five levels. The budget leaves room for two buffer
-levels between the tap and the gate and none behind it. In R14 the skew
-grows from 26.6 ps at the tree stage to 54.2 ps routed at SS, since routing
-moves the latest registers 16.3 ps later and the earliest 11.3 ps earlier
-than the tree-stage estimate; in R16 it grows from 26.6 ps at the tree stage
-to 59.0 ps routed, since routing moves the latest registers 14.7 ps later and
-the earliest 17.7 ps earlier. Skew must stay within 60 ps with the SRAM clock pins included.
+register the latest path takes 230.9 ps in R14, 229.6 ps in R16 and 229.9 ps
+in R18 against 140, each through five buffers, three above its clock gate
+and two behind it. The budget leaves room for two buffer levels between the
+tap and the gate and none behind it. Routing raises the skew from the tree
+stage's estimate: in R14 from 26.6 ps to 54.2 ps at SS, in R16 from 26.6 ps
+to 59.0 ps and in R18 from 17.9 ps to 51.5 ps, since routing moves the
+latest registers 16.3, 14.7 and 18.4 ps later and the earliest 11.3, 17.7
+and 15.2 ps earlier than the estimate. Skew must stay within 60 ps with the
+SRAM clock pins included.
 
 A tree built from the sink locations was tried in run 18 and is not adopted.
 It places eight branch buffers and about 90 taps at the weighted centres of
