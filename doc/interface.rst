@@ -488,7 +488,7 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R17 (run 20), which prints the range for each interface.
+on the routed run R18 (run 20), which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
@@ -500,7 +500,7 @@ FF       268.5        244.6            297.9            AXI input hold, AXI outp
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
 interface fails: AXI inputs miss hold by about 245 ps at FF, and the AXI
-outputs miss setup by about 227 ps at SS (R17). The SoC clock tree
+outputs miss setup by about 227 ps at SS (R18). The SoC clock tree
 must reach the router within the window at every corner. The figures move
 with every change of the block's clock tree and must be agreed with the SoC
 owner. They have not been agreed yet.
@@ -510,8 +510,8 @@ owner. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL. The figures of sections 8.2 to 8.4 come from the routed run R16,
-whose views passed all three checks (run 17).
+the RTL. The figures of sections 8.2 to 8.4 come from the routed run R18,
+whose views passed all three checks (run 20).
 
 =============================  ==================================================
 File                           Content
@@ -562,16 +562,16 @@ each file. They are the same in both modes.
 =======  =====================  =====================
 Corner   ``clk`` early, late    ``ring_clk`` early, late
 =======  =====================  =====================
-SS       376.8 ps, 430.9 ps     187.4 ps, 215.7 ps
-TT       290.5 ps, 331.8 ps     156.8 ps, 179.6 ps
-FF       245.0 ps, 279.4 ps     141.3 ps, 161.5 ps
+SS       374.9 ps, 434.2 ps     175.3 ps, 202.0 ps
+TT       294.5 ps, 336.0 ps     145.4 ps, 166.9 ps
+FF       250.0 ps, 287.0 ps     130.2 ps, 149.0 ps
 =======  =====================  =====================
 
 A number carries no reconvergence credit for the clock path that the port
 register shares with the reference register. With the netlist and the SPEF of
-its corner, the hand-off SDC therefore gives port slacks up to 30.5 ps (SS),
-33.9 ps (TT) and 31.3 ps (FF) below the block's sign-off, and never above it
-(R16).
+its corner, the hand-off SDC therefore gives port slacks up to 27.5 ps (SS),
+29.4 ps (TT) and 29.9 ps (FF) below the block's sign-off, and never above it
+(R18).
 The files keep the drivers, loads, derates and exceptions of the block's
 constraints, and the clocks are propagated.
 
@@ -599,8 +599,8 @@ net at once, where the routed net hides part of it behind the wire resistance.
 The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
 ``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
 routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R16 the largest difference is 4.6 ps at SS, 4.9 ps
-at TT and 4.3 ps at FF (run 17).
+between table points. On R18 the largest difference is 7.4 ps at SS, 6.8 ps
+at TT and 7.2 ps at FF (run 20).
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -622,7 +622,7 @@ Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 --------
 
 Every signal pin lies on the edge planned in section 1, as the table below
-gives it for the routed run R17. The exact shape of each pin is in the
+gives it for the routed run R18. The exact shape of each pin is in the
 abstract view.
 
 .. include:: pins.rst
@@ -639,8 +639,8 @@ an ideal supply along its whole length. The block routes no signal above M7,
 so M8 and M9 over the block carry only the grid.
 
 The 3% static IR drop of the specification belongs to the block's own grid,
-from its M9 pins to the cell rails. On R16 the block's own drop is 1.15% on
-VDD and 1.78% on VSS (run 17), within that share. R14, whose grid left one
+from its M9 pins to the cell rails. On R18 the block's own drop is 1.15% on
+VDD and 1.75% on VSS (run 20), within that share. R14, whose grid left one
 rail end fed from one side only, gave 3.06% and 2.12% (run 15). The drop of
 the SoC grid and its bumps down to the block's M9 straps adds to it and is the
 SoC's to budget.
@@ -666,7 +666,7 @@ while one is in service gets an error response, and a third is dropped (section
 The block has 16 scan chains of muxed scan flops, stitched by placement. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
 (``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
-length inverts. The chains are listed below for R17.
+length inverts. The chains are listed below for R18.
 
 ========  ============  =========  ==================================
 Chain     Clock         Flops      Ports
@@ -682,8 +682,8 @@ routed netlist (``make scan-shift-routed``). No test patterns are delivered.
 8.9 Power
 ---------
 
-The block draws 299.1 mW at TT in the sustained workload (``workload`` run,
-whole sign-off run 17 on R16), 0.43 A on each rail at 0.7 V. The SRAMs take
+The block draws 300.2 mW at TT in the sustained workload (``workload`` run,
+whole sign-off run 20 on R18), 0.43 A on each rail at 0.7 V. The SRAMs take
 127.2 mW of it by the specification's estimate per macro, so the figure is an
 estimate too. The activity comes from a simulation without cell delays, which
 leaves glitch power out.

@@ -1081,11 +1081,12 @@ R10     0.544 um at 5.4 um, full    17,885          1.15/1.49%
 R13     0.544 um at 5.4 um, full    17,885          1.15/1.39%
 R14     0.544 um at 5.4 um, full    17,885          **3.06**/2.12%
 R16     0.544 um at 5.4 um, full    17,885          1.15/1.78%
+R18     0.544 um at 5.4 um, full    17,885          1.15/1.75%
 ======  ==========================  ==============  ============
 
 The drops are the sign-off's static analysis with the supplies ideal at the
 M9 pin shapes (run 05 for R8, the IR check alone for R9 and R10, the whole
-sign-off run 12 for R13, run 15 for R14 and run 17 for R16). The worst points
+sign-off run 12 for R13, run 15 for R14, run 17 for R16 and run 20 for R18). The worst points
 lie at the block map SRAMs on the north edge of the centre, (309.7, 243.4 um) for VDD and
 (318.1, 243.8 um) for VSS in R13. In R14 the VDD drop breaks the limit at the
 west end of row 808 (316.9, 220.6 um), where the row starts beside a macro
@@ -1110,8 +1111,9 @@ map SRAM g_macro[3]: the strap at x 318.06 um runs on to y 220.61 um and one
 via stack feeds the rail, after which VDD rail ends lie at most 5.13 um from
 a feed. A narrower halo round every macro (run 16) also met the check but
 moved every macro strap, and detailed routing then did not converge.
-R16 is built with this grid, and its whole sign-off passed the IR drop at
-1.15% on VDD and 1.78% on VSS (run 17).
+R16 and R18 are built with this grid, and their whole sign-offs passed the
+IR drop at 1.15% on VDD and 1.78% on VSS (R16, run 17) and 1.15% and 1.75%
+(R18, run 20).
 
 ================
 10. Verification
@@ -1173,32 +1175,32 @@ exercise the AXI manager and the ring node on their own.
 ===========
 
 The targets and the measured results are listed below, each from the run
-named beside it. R16 is the closing routed run of the flow, with its ECO
-stage, and run 17 built it from a clean checkout and ran its whole sign-off
-and the project's own checks. Run 18 built it again from a clean checkout
-of a later commit, with the same layout and pictures, and its sign-off and
-own checks gave every figure below again. Figures in bold miss their
-target.
+named beside it. R18 is the closing routed run of the flow, with its ECO
+stage, and run 20 built it and ran its whole sign-off and the project's own
+checks. Slack and latency figures that include SRAM arcs rest on the
+typical-only SRAM view with its 10% derate and are estimates. Figures in bold
+miss their target.
 
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
 =======================================  ==========================  ==========================================
-Setup slack, func, SS                    >= 0 ps                     +20.5 ps (run 17)
-Hold slack, func, FF                     >= 0 ps                     +7.9 ps (run 17)
-Setup and hold, shift                    >= 0 ps                     +6.11 ns, +7.9 ps (run 17)
-Core clock skew, SS                      <= 60 ps                    59.0 ps (R16, run 17)
-Core insertion delay from corner pin     <= 380 ps                   **437.7 ps** at SS (R16, run 17)
-SLVT share of cells                      <= 32%                      9.1% (R16, run 17)
-Utilization at RTL freeze                56%                         55.7% placed (R16, run 17)
-Static IR drop a rail                    <= 3%                       1.15% VDD, 1.78% VSS (run 17), estimates
+Setup slack, func, SS                    >= 0 ps                     +24.0 ps (run 20), estimate
+Hold slack, func, FF                     >= 0 ps                     +8.6 ps (run 20), estimate
+Setup and hold, shift                    >= 0 ps                     +6.17 ns setup at SS, +8.6 ps hold at FF (run 20), estimate
+Core clock skew, SS                      <= 60 ps                    51.5 ps (R18, run 20)
+Core insertion delay from corner pin     <= 380 ps                   **434.4 ps** at SS (R18, run 20)
+SLVT share of cells                      <= 32%                      9.8% (R18, run 20)
+Utilization at RTL freeze                56%                         55.9% placed (R18, run 20)
+Static IR drop a rail                    <= 3%                       1.15% VDD, 1.75% VSS (run 20), estimates
 Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          5 cycles, store unit testbench
 Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          4 cycles, store unit testbench
-Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload`` and ``capacity``
-Standard cells                           about 82,000 (estimate)     86,004 synthesized, 128,718 routed (R16)
-Routed stations match the bus plan       every bank bus              91 of 91 segments (R16, run 17)
-Station segment slack                    > 0 ps                      worst +11.0 ps (R16, run 17)
-Testbench runs                           all 10 pass                 10 of 10 (run 17), ``capacity`` passes
-No unknown control output after reset    four-state simulation       9 of 9 outputs known (run 17)
-Scan shift through every chain           16 chains                   16 of 16 (R16 routed netlist, run 17)
-Routed netlist equal to the RTL          equivalence proved          proved (R16, run 17)
+Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload`` and ``capacity``;
+                                                                     216.00 in the five rate jobs (run 20)
+Standard cells                           about 82,000 (estimate)     86,683 synthesized, 127,102 routed (R18)
+Routed stations match the bus plan       every bank bus              91 of 91 segments (R18, run 20)
+Station segment slack                    > 0 ps                      worst +23.8 ps (R18, run 20), estimate
+Testbench runs                           all 10 pass                 10 of 10 (run 20), ``capacity`` passes
+No unknown control output after reset    four-state simulation       9 of 9 outputs known (synthesized netlist, run 20)
+Scan shift through every chain           16 chains                   16 of 16 (R18 routed netlist, run 20)
+Routed netlist equal to the RTL          equivalence proved          proved (R18, run 20)
 =======================================  ==========================  ==========================================
