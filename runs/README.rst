@@ -59,6 +59,9 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 19    N, sink tree without halves     detailed route                                              961
 19    O, SRAM leaves share drivers    detailed route  -17.5                 -3.5        0         0
 19    R, room for the clock balance   clock balance                                               0
+20    R17, update stream, routed      ECO, 4 rounds   +12.0      0.0        +13.1       0         0      20,615
+20    R18, rst_n port buffer          ECO, 4 rounds   +12.0      0.0        +13.1       0         0      20,615
+20    R18, sign-off                   sign-off        +24.0      0.0        +8.6                  0      20,615
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and
@@ -84,3 +87,8 @@ stopped, with the marker count of its second round; its O row gives the
 route stage's own summary (setup at SS and hold at FF of that stage's
 extraction), and its R row the marker count of the clock balance stage
 after the nets crossing the resized cells were routed again.
+Run 20 built R17 from a clean checkout. Its first row gives the ECO stage's
+extraction (check-route) and area; the whole sign-off of R17 failed the
+electrical check on the ``rst_n`` port buffer and was stopped. R18 adds that
+buffer in the ECO stage: its first row gives the ECO stage's extraction and
+area, and its second the sign-off's figures.
