@@ -10,43 +10,49 @@ ASAP7 block with 46 SRAM macros, a 1.2 GHz core clock, an AXI4 manager to DRAM a
 
 ![Routed layout: M6 (blue) and M7 (pink) over the bank rows](doc/layout_routed.png)
 
-The block is **not signed off**. Version 1.2 was built from commit `84e2a4a` by
-`make signoff` on a clean checkout with an empty build folder (run 18, layout R16, as in
-run 17). Its whole sign-off ended SIGNOFF OPEN: 26 checks passed, the static IR drop
-among them (1.15% VDD, 1.78% VSS), the lock check had nothing to compare in the clone
-(`signoff lock` passed in the project folder), and the mutant score stayed open at 23 of
-30 caught against 26. Of the project's own checks, the clock report misses the insertion
-target (437.7 ps at SS against 380). Both misses stand in `signoff/pending` with their
-figures, causes and the attempts made at them.
+The block is **not signed off**. Version 1.3 was built from commit `0122d27` by
+`make signoff` on a clean checkout (run 20, layout R18). Its build folder was a copy of
+a clean CI build of the previous commit `a047f70`, in which the ECO stage, the only
+stage that `0122d27` changes, had been run again with the new script; make found every
+stage up to date by content, so the GDS and every check ran in run 20. CI on another
+clean checkout of `0122d27`, with an empty build folder, rebuilt every stage and gave
+the same routed DEF, byte for byte. The whole sign-off ended SIGNOFF OPEN: 26 checks
+passed, the static IR drop among them (1.15% VDD, 1.75% VSS), the lock check had
+nothing to compare in the clone, and the mutant score stayed open at 23 of 30 caught
+against 26. Of the project's own checks, the clock report misses the insertion target
+(434.4 ps at SS against 380). Both misses stand in `signoff/pending` with their figures,
+causes and the attempts made at them.
 
 ## Targets and results
 
-All figures come from the closing run R16, built and checked by run 18 (`make signoff`
-from a clean checkout of commit `84e2a4a`: the flow, `signoff run
-signoff/oruro_pgo.toml --record` and the project's own checks on the same database),
-which gave every figure of run 17 (commit `dac4e90`) again. The runs are recorded in
-`runs/`.
+All figures come from the closing layout R18, built and checked by run 20 (`make
+signoff` on a clean checkout of commit `0122d27`: the flow, `signoff run
+signoff/oruro_pgo.toml --record` and the project's own checks on the same database).
+The runs are recorded in `runs/`. The SRAMs have a typical timing view only, derated by
+10% at every corner, so every slack and latency figure that includes an SRAM arc is an
+estimate: the setup and hold slack, the bank latencies' timing and the bus-plan segment
+slack below.
 
-| Target | Limit | Measured on R16 | Run |
+| Target | Limit | Measured on R18 | Run |
 |---|---|---|---|
-| Setup slack, func, SS, 5% OCV | >= 0 ps | +20.5 ps (flow's own extraction +11.0 ps) | sign-off, run 18 |
-| Hold slack, func, FF | >= 0 ps | +7.9 ps (flow's own extraction +11.6 ps) | sign-off, run 18 |
-| Setup and hold, shift mode | >= 0 ps | +6.11 ns setup at SS, +7.9 ps hold at FF | sign-off, run 18 |
-| Core clock skew | <= 60 ps | 59.0 ps SS, 54.7 ps TT, 52.8 ps FF (R14: 54.2 ps SS) | `make clock-report`, run 18 |
-| Core insertion from the corner pin | <= 380 ps | **437.7 ps** SS, 340.6 ps TT, 289.3 ps FF (R14: 439.3 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew, and 376.5 ps with 66.3 ps once balanced after routing in run 19; not adopted) | `make clock-report`, run 18 |
-| SLVT share of cells | <= 32% | 9.1% | `make clock-report`, run 18 |
-| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.7% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 18 |
-| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 18 |
-| Static IR drop per rail | <= 3% | 1.15% VDD, 1.78% VSS (R14: 3.06% and 2.12%); estimates, since the SRAM power is the specification's figure per macro | sign-off, run 18 |
-| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics | `make store-latency`, `make bus-plan`, run 18 |
-| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack | `make store-latency`, `make bus-plan`, run 18 |
-| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +11.0 ps | `make bus-plan`, run 18 |
-| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 2 x 108.0 in the 256-pose job | bench, `make full-job`, run 18 |
-| Standard cells | about 82,000 (estimate) | 86,004 synthesized; 128,718 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 18 |
-| Router DRC markers | 0 | 0 | `make check-route`, run 18 |
-| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 18 |
-| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09); survivor 5 is caught by `make sram-writes`, outside sign-off | sign-off, run 18 |
-| Hand-off views against the flat design | within 12 ps | 4.9 ps worst port slack difference | `make handoff-check`, run 18 |
+| Setup slack, func, SS, 5% OCV | >= 0 ps | +24.0 ps (flow's own extraction +12.0 ps); estimate | sign-off, run 20 |
+| Hold slack, func, FF | >= 0 ps | +8.6 ps (flow's own extraction +13.1 ps); estimate | sign-off, run 20 |
+| Setup and hold, shift mode | >= 0 ps | +6.17 ns setup at SS, +8.6 ps hold at FF; estimate | sign-off, run 20 |
+| Core clock skew | <= 60 ps | 51.5 ps SS, 48.2 ps TT, 49.2 ps FF | `make clock-report`, run 20 |
+| Core insertion from the corner pin | <= 380 ps | **434.4 ps** SS, 342.4 ps TT, 294.2 ps FF (R16: 437.7 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew, and 376.5 ps with 66.3 ps once balanced after routing in run 19; not adopted) | `make clock-report`, run 20 |
+| SLVT share of cells | <= 32% | 9.8% | ECO stage, run 20 |
+| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.9% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 20 |
+| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 20 |
+| Static IR drop per rail | <= 3% | 1.15% VDD, 1.75% VSS; estimates, since the SRAM power is the specification's figure per macro | sign-off, run 20 |
+| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics (estimate) | `make store-latency`, `make bus-plan`, run 20 |
+| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack (estimate) | `make store-latency`, `make bus-plan`, run 20 |
+| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +23.8 ps (estimate) | `make bus-plan`, run 20 |
+| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 216.00 in each of the five rate jobs at 2 and 6 lanes; 2 x 108.0 in the 256-pose job | bench and `make full-job` in run 20, `make update-rate` in CI on `0122d27` |
+| Standard cells | about 82,000 (estimate) | 86,683 synthesized; 127,102 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 20 |
+| Router DRC markers | 0 | 0 | `make check-route`, run 20 |
+| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 20 |
+| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09); survivor 5 is caught by `make sram-writes`, outside sign-off | sign-off, run 20 |
+| Hand-off views against the flat design | within 12 ps | 7.4 ps worst port slack difference (SS; 6.8 ps TT, 7.2 ps FF) | `make handoff-check`, run 20 |
 
 The die is 529.20 x 266.76 um; the core is 524.88 x 262.44 um (137,750 um2), 2:1 with
 the long side east-west, which gives the specification's 56% after placement. `LANES`
@@ -62,33 +68,36 @@ Closed:
 - the bit-exact reference model and its generated cases, and the full RTL with all 46
   macros;
 - the top-level testbench: ten runs within the 40 s budget, all passing, with coverage
-  of 99.58% of lines and 98.63% of branches (run 09; the sign-off's coverage check
-  passed 17 of 17 items in run 18), a check of every SRAM write against the job window
-  in the same ten runs (`make sram-writes`), and a run at full capacity outside it
-  (`make full-job`: 256 poses, 1,020 stored blocks, 1,820,176 cycles, bit-exact);
+  of 99.586% of lines and 98.449% of branches (the sign-off's coverage check passed 17
+  of 17 items in run 20), a check of every SRAM write against the job window in the
+  same ten runs (`make sram-writes`), the update rate jobs of five long-column maps at
+  2 and 6 lanes, each at 216.00 lane-cycles an update (`make update-rate`), and a run
+  at full capacity outside the bench (`make full-job`: 256 poses, 1,020 stored blocks,
+  1,825,207 cycles, bit-exact);
 - constraints of both modes; the flow from synthesis through the floorplan, the M8/M9
   grid with every rail end fed within one strap pitch, scan swap and stitching of 16
   chains, placement with the bank stations held near their banks, the clock trunk and
-  H-tree, routing and a two-round ECO stage on the routed database, with no router DRC
-  marker, and the GDS;
-- in sign-off run 18: size, structure, design, bench, coverage, equivalence, RTL
-  and gate-level simulation, DRC, LVS, crossings, grid, electrical, parasitics, slack in
-  both modes at every corner, corners, placement, power, macros, exceptions, clocks,
-  SDC, static IR drop of both rails, routing and goals; `runs/signoff.csv` holds its 18
-  figures;
-- on R16, in the same run: the routed netlist proved equal to the RTL, the scan shift
-  simulation of the routed netlist (16 of 16 chains), the four-state reset test, the
-  floorplan and scan check, the routed design check, the bus plan (91 of 91 segments),
-  the clock skew target at every corner, the bank latencies of the store testbench,
-  the full-capacity job, and the hand-off views with their three checks;
-- CI (`.ci/run` with an empty HOME) passed all 13 steps on a clean clone of commit
-  `84e2a4a`, the commit of run 18, in 25.9 minutes, beside run 18 on the same machine,
-  and again on a clean clone of commit `e8918d8` (run 19) in 20.4 minutes. That commit
-  adds the clock balance stage of the `CLOCK_TREE=sinks` flow, which the default flow
-  does not run; its CI build of the default flow gave a routed DEF byte for byte equal
-  to run 18's, with the same worst setup and hold slack of the routed design check
-  (+11.0 ps at SS, +11.6 ps at FF). Later commits change only the run 19 record and
-  this README.
+  H-tree, routing and an ECO stage on the routed database that repeats its repair
+  rounds until an extraction shows no slew or setup miss (four rounds on R18), and then
+  gives every port that meets a flop or a logic gate a buffer of its own, with no
+  router DRC marker, and the GDS;
+- in sign-off run 20: size, structure, design, bench, coverage, equivalence, RTL and
+  gate-level simulation, DRC, LVS, crossings, grid, electrical, parasitics, slack in
+  both modes at every corner, corners, placement, power, macros, exceptions,
+  constrained, clocks, SDC, static IR drop of both rails, routing and goals;
+  `runs/signoff.csv` holds its figures;
+- on R18, in the same run: the routed netlist proved equal to the RTL, the scan shift
+  simulation of the routed netlist (16 of 16 chains), the four-state reset test on the
+  synthesized netlist (the default of the test), the floorplan and scan check, the
+  routed design check, the bus plan (91 of 91 segments), the clock skew target at
+  every corner, the bank latencies of the store testbench, the full-capacity job, and
+  the hand-off views with their three checks;
+- CI (`.ci/run` with an empty HOME) passed all 14 steps on a clean clone of commit
+  `a047f70` in 51.1 minutes, and again on a clean clone of `0122d27`, the commit of
+  run 20, in 64.3 minutes beside run 20 on the same machine, with a routed DEF equal
+  byte for byte to run 20's. Later commits change only documents, the generated views
+  of R18, the run name that `make pin-table` and `make bus-plan-table` print, and the
+  run records.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -99,30 +108,24 @@ Open, each with its figure in `signoff/pending`:
   one only delays a column's start, for which the specification gives no time. The row
   starts with `tool:`: with `patience = 10` the sign-off still cuts each survivor's
   proof at 20 s of CPU and its log stays empty, so none is proved or set aside (runs 18
-  and 19);
-- clock insertion, 437.7 ps at SS against 380 (runs 17 and 18): trunk and H-tree meet
-  their budget, but the path from a tap to the latest register takes 229.6 ps against
-  140, through three buffer levels above its clock gate and two behind it. The tree
-  settings of runs 04 and 07, three attempts at the leaf structure and the clock net
-  layers in run 08 and the station regions of runs 13 and 14 did not meet it. In run 18
-  a tree built from the sink locations (`make CLOCK_TREE=sinks`, reviewed as cases C1
-  to C7 of the design review) reached 380.7 ps routed with 90.7 ps of skew, since its
-  sizing could not slow the earliest sinks within the slew limit and the estimate read
-  its long clock nets short, so it was not adopted. In run 19 a balance stage after
-  routing (`flow/clock_balance.tcl`) sized that tree's lower levels again on the routed
+  to 20; run 20 tried it again on sign-off version 1.6d);
+- clock insertion, 434.4 ps at SS against 380 (run 20): trunk and H-tree meet their
+  budget, but the path from a tap to the latest register takes 229.9 ps against 140,
+  through three buffer levels above its clock gate and two behind it. The tree settings
+  of runs 04 and 07, three attempts at the leaf structure and the clock net layers in
+  run 08 and the station regions of runs 13 and 14 did not meet it. In run 18 a tree
+  built from the sink locations (`make CLOCK_TREE=sinks`, reviewed as cases C1 to C7 of
+  the design review) reached 380.7 ps routed with 90.7 ps of skew, since its sizing
+  could not slow the earliest sinks within the slew limit and the estimate read its
+  long clock nets short, so it was not adopted. In run 19 a balance stage after routing
+  (`flow/clock_balance.tcl`) sized that tree's lower levels again on the routed
   extraction: on layout I it gave 310.2 to 376.5 ps (66.3 ps of skew), but on the trees
   of the committed script the resized cells' nets did not route again cleanly, or came
-  back with the latest sinks at 401.0 ps, so the tree of R16 stays;
+  back with the latest sinks at 401.0 ps, so the builder's tree stays;
 - the SoC clock latency on the AXI and interrupt ports: the port budgets count from the
   block's mean clock arrival, and the window of SoC latency in which the interface
-  meets (SS 305.0 to 459.2 ps on R16) is in the integration notes of
+  meets (SS 326.7 to 469.7 ps on R18) is in the integration notes of
   `doc/interface.rst` but not yet agreed with the SoC owner. It is not a sign-off item.
-
-Closed since release 1.0: the static IR drop of VDD (3.06% in run 15). One rail end of
-R14 was fed from one side only, 12.4 um from its nearest via stack, because an M5 strap
-stopped at a block map SRAM's halo. The grid stage now checks every rail end against
-its nearest feed and builds the grid again with a narrower halo round the macros that
-cut a strap short (runs 16 and 17, section 9.7 of the specification).
 
 Known weaknesses: the kit's SRAM models OR each write into the old word. The sign-off
 command's help on macro models says that it corrects this in the kit's fakeram model
@@ -132,22 +135,31 @@ empty view of them, and the named file ORs each write; the help does not say whe
 named model is corrected, and this was not tested. The full-capacity run uses the
 project's own SRAM models (`tb/pgo_tb_sram.sv`) and runs on the RTL only. The SRAM
 write check runs on the RTL only, outside the sign-off's score, and measures the
-window after a job rather than proving it.
+window after a job rather than proving it. The update rate jobs measure five maps; the
+bound of the specification's section 5.4 on how far a column's walk can fall behind
+its rounds is derived, not proved. A column's first round waits until the descriptor
+queue is full or the column's walk is over, which costs the 256-pose job 5,031 cycles
+(0.28%).
 The centre of the band is congested (10,007 of the route stage's 11,095 congestion
 markers lie in a 60 x 100 um area there, counted on R14), so the ECO holds the nets it
 routes again to a length, and the route stage routes the nets of any marker left after
-detailed routing again; that step had no marker to mend in runs 17 and 18 and has not yet run
-on one. The clock skew at SS, 59.0 ps, leaves 1.0 ps against 60. Hold buffers protect
-logic gates in front of flops on functional paths, from the skew between gated trees.
+detailed routing again; that step had no marker to mend in runs 17, 18 and 20 and has
+not yet run on one. On R18 the ECO's second round still routed two nets through the
+centre band with long detours (a 50 um net routed 199 um long), which its third round
+mended. Hold buffers protect logic gates in front of flops on functional paths, from
+the skew between gated trees.
 
 ## Releases
 
-Version 1.2 is commit `84e2a4a`, built and checked by `make signoff` from a clean
-checkout (run 18). It is not signed off: the mutant score and the clock insertion target
-are open, as listed above. `signoff run --release` was not run, since an item is open.
+Version 1.3 is commit `0122d27`, built and checked by `make signoff` on a clean
+checkout (run 20, layout R18). It is not signed off: the mutant score and the clock
+insertion target are open, as listed above. `signoff run --release` was not run, since
+an item is open. Against version 1.2 it adds the update stream that keeps ahead of the
+rounds (specification, section 5.4, whose bound on the walk's lag is derived, not
+proved), the rate jobs that check it on five maps, and the ECO stage's port buffers.
 
-Version 1.1 was commit `dac4e90`, built and checked by run 17, with the same layout and
-figures.
+Version 1.2 was commit `84e2a4a`, built and checked by run 18 (layout R16), and
+version 1.1 commit `dac4e90`, run 17, with the same layout and figures.
 
 Version 1.0 was commit `3472a79`, built and checked by run 15, with the VDD IR drop open
 as well.
@@ -176,7 +188,7 @@ platform of the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | the flow, the whole sign-off run with `--record` (12 jobs) and the project's own checks of what sign-off does not measure (equivalence, scan shift, reset test, clock report, bus plan, floorplan, routed design, bank latencies, full-capacity job, hand-off views) |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks |
 | `make cell-growth`, `make pin-table`, `make bus-plan-table` | routed cells by class; the pin table of the integration notes; the routed table of the bus plan document |
-| `make eco CLOCK_TREE=sinks FLOW_DIR=build/sinks` | the clock tree built from the sink locations (runs 18 and 19) with its balance stage after routing, which was not adopted, in a build folder of its own |
+| `make eco CLOCK_TREE=sinks FLOW_DIR=build/sinks` | the clock tree built from the sink locations (runs 18 and 19) with its balance stage after routing, which was not adopted, in a build folder of its own; outside CI, last run at commit `e8918d8` (run 19) |
 | `make cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` is an output folder and is never committed. The documents are in `doc/`
