@@ -288,9 +288,21 @@ sram-writes:
 	bash tests/sram_writes/run.sh
 
 # The rate jobs at the built lanes take about 20 s of simulation each, too long for
-# the bench, so they run here beside the jobs of a bench built at six lanes.
+# the bench, so they run here beside the jobs of a bench built at six lanes. The
+# full-rate jobs also bound JOB_CYCLES by the figures of tests/update_rate/reference.txt,
+# which update-rate-reference writes from the RTL of an earlier commit (it needs the
+# repository's history and stays out of CI). update-rate-probe reports how far ahead
+# the descriptor walk is when each column's stream starts.
+.PHONY: update-rate-reference update-rate-probe
+
 update-rate:
 	bash tests/update_rate/run.sh
+
+update-rate-reference:
+	sh tests/update_rate/reference.sh
+
+update-rate-probe:
+	sh tests/update_rate/walk_probe.sh
 
 # ---- hand-off views -------------------------------------------------------
 

@@ -665,19 +665,46 @@ the shared B block (three slots) and the C accumulators are buffered, so
 operand loads and write-back overlap the rounds.
 
 The rounds do not wait for the block map. The descriptor walk of the stream
-finds the targets of section 4.4 ahead of the rounds. For a new q it reads
-entry q and the diagonal word of column e_q, for each further p it reads entry
-p, and it reads the entry words of column e_q as a stream, one a cycle, ahead
-of the seek. Besides the words that its seek passes, a descriptor takes 12
-cycles at a new q and 8 otherwise (run 20), and each word passed takes one
-cycle more. Descriptors wait in a queue of 4 at N of 3 or less and of 32
-above, and the first round of a column starts when the queue is full or the
-walk of the column is over. A q with m updates seeks in one column of at most
-254 entry words, and it can fall behind its m updates only if it passes more
+finds the targets of section 4.4 ahead of the rounds. It starts as the
+diagonal word of a column is read, and walks while the diagonal and panel
+blocks are factored. The factor sequencer keeps the map port in the cycle in
+which it decides to read and in the next, and the walk reads in the remaining
+cycles. Each reader knows its own answers by their fixed latency of three
+cycles. For a new q the walk reads entry q and the diagonal word of column
+e_q, for each further p it reads entry p, and it reads the entry words of
+column e_q as a stream, one a cycle, ahead of the seek. Besides the words that
+its seek passes, a descriptor takes 12 cycles at a new q and 8 otherwise, and
+each word passed takes one cycle more. Descriptors wait in a queue of 4 at N
+of 3 or less and of 32 above. The stream starts as soon as the panel solves
+are done, and its first round starts once its operands are read, 20 cycles
+later at N = 2 and 28 at N = 6 in every column (run 21).
+
+The queue is full, or the walk of the column is over, before the first round.
+From the walk's start to the start of the rounds a column of c entries takes
+539c + 533 cycles at N = 2 and 191c + 377 at N = 6 (run 21), the same in
+every column, since the triangular engine and the map have fixed latencies.
+The walk needs at most 12 cycles a descriptor, 2 cycles for each of the 2c
+map reads of the factor sequencer, and one cycle for each word that its seeks
+pass. The first d descriptors seek in at most c - 1 columns, none of more than
+P - 2 words, and all the map's columns together hold at most 1,020 - P entry
+words. At N = 2 the first 4 descriptors seek in one column, so the walk needs
+at most 48 + 4c + 254 cycles, less than 539c + 533 for every c. At N = 6 it
+needs at most 12d + 4c plus the smaller of (c - 1)(P - 2) and 1,020 - P, with
+d = min(32, c(c + 1)/2): 16 cycles against 568 at c = 1, 298 against 759 at
+c = 2, 592 against 950 at c = 3, 898 against 1,141 at c = 4, 1,014 against
+1,332 at c = 5, 1,124 against 1,523 at c = 6, 1,236 against 1,714 at c = 7,
+and at most 1,395 + 4c against 191c + 377 from c = 8 on. In every column of
+the rate and workload jobs at N = 2 and 6 (run 21) the queue was full or the
+walk over when the rounds started, the longest fill taking 56 cycles at N = 2
+and 284 at N = 6.
+
+From a full queue, a q with m updates seeks in one column of at most 254
+entry words, and it can fall behind its m updates only if it passes more
 words than they leave. Because m differs from one q to the next and the map
 lists at most 1,020 - P blocks beside the diagonal ones, the walk falls behind
 by at most 58 cycles in a column at N = 2, 198 at N = 3 and 522 at N = 6. A
-full queue holds 432, 288 and 1,152 cycles of rounds.
+full queue holds 432, 288 and 1,152 cycles of rounds. These bounds are
+derived, not proved.
 
 Two counters measure the rate. UPD_COUNT counts the updates issued, including
 those whose target the map lacks, so a job issues

@@ -79,6 +79,9 @@ module pgo_seq_fac #(
 
   reg        map_request;
   reg  [9:0] map_address;
+  reg  [2:0] map_tag;
+  wire       map_answer = map_valid & map_tag[2];
+  wire       map_take;
 
   // Update stream of the column
   wire        stream_busy;
@@ -90,6 +93,7 @@ module pgo_seq_fac #(
   wire [31:0] stream_read;
   wire [20:0] stream_result;
   reg         stream_go;
+  reg         walk_go;
 
   pgo_seq_stream #(
     .LANES (LANES)
@@ -97,6 +101,7 @@ module pgo_seq_fac #(
     .clk            (clk),
     .rst            (rst),
     .kill           (kill),
+    .walk_go        (walk_go),
     .go             (stream_go),
     .list_pointer   (list_pointer),
     .list_count     (list_count),
@@ -109,7 +114,7 @@ module pgo_seq_fac #(
     .landed         (landed),
     .landed_column  (landed_column),
     .map_bus        (stream_map),
-    .map_valid      (map_valid),
+    .map_hold       (map_take),
     .map_data       (map_data),
     .read_bus       (stream_read),
     .read_ready     (read_ready),
@@ -143,6 +148,22 @@ module pgo_seq_fac #(
   );
 
   assign map_bus = ({map_request, map_address} & {11{map_request}}) | stream_map;
+
+  // The stream's descriptor walk shares the map port during the factor phase. The sequencer
+  // takes the port in the cycle it decides to read and in the next, when its request is on the
+  // bus, so no other answer lands in the cycle after its own, when its states read map_data.
+  assign map_take = map_request |
+                    ((state == COLUMN) & (column != num_poses)) |
+                    ((state == RAISE) & (entry != list_count)) |
+                    ((state == ENTRY) & (entry != list_count));
+
+  // The map answers three cycles after the request is on the bus
+  always @(posedge clk) begin
+    if (rst | kill)
+      map_tag <= 3'd0;
+    else
+      map_tag <= {map_tag[1:0], map_request};
+  end
 
   // Diagonal and panel blocks through the triangular engine
   reg        tri_panel;
@@ -184,6 +205,7 @@ module pgo_seq_fac #(
       read_valid <= 1'b0;
       result_load <= 1'b0;
       stream_go <= 1'b0;
+      walk_go <= 1'b0;
     end
     else begin
       finished <= 1'b0;
@@ -194,6 +216,7 @@ module pgo_seq_fac #(
       tri_go <= 1'b0;
       result_load <= 1'b0;
       stream_go <= 1'b0;
+      walk_go <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -220,6 +243,7 @@ module pgo_seq_fac #(
           diag_slot <= map_data[10:4];
           list_pointer <= map_data[20:11];
           list_count <= map_data[30:21];
+          walk_go <= 1'b1;
           settle <= 3'd3;
           state <= READY;
         end
@@ -325,7 +349,7 @@ module pgo_seq_fac #(
           state <= FACTOR;
         end
 
-        // The walk of the stream owns the map port until the column's updates have landed
+        // The walk owns the map port until the column's updates have landed
         NEXT: begin
           if (!stream_busy && !stream_go) begin
             column <= column + 9'd1;
@@ -341,7 +365,7 @@ module pgo_seq_fac #(
         end
 
         MAP_WAIT: begin
-          if (map_valid)
+          if (map_answer)
             state <= map_return;
         end
 
@@ -350,5 +374,10 @@ module pgo_seq_fac #(
     end
   end
 
+  // The states that read map_data find no other answer behind their own
+  always @(posedge clk) begin
+    if (!rst && !kill && (state == DIAGONAL || state == RAISE_GET || state == ENTRY_GET))
+      assert (!map_valid);
+  end
 
 endmodule

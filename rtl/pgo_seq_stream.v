@@ -9,6 +9,7 @@ module pgo_seq_stream #(
   input             rst,
   input             kill,
 
+  input             walk_go,
   input             go,
   input      [9:0]  list_pointer,
   input      [9:0]  list_count,
@@ -23,7 +24,7 @@ module pgo_seq_stream #(
   output reg [7:0]  landed_column,
 
   output     [10:0] map_bus,
-  input             map_valid,
+  input             map_hold,
   input      [31:0] map_data,
 
   output     [31:0] read_bus,
@@ -66,7 +67,6 @@ module pgo_seq_stream #(
   reg  [3:0]  walk_state;
   reg  [3:0]  walk_return;
   reg  [30:0] walk_word;
-  reg         walk_done;
   reg  [9:0]  q_index;
   reg  [9:0]  p_index;
   reg  [7:0]  row_q;
@@ -80,6 +80,7 @@ module pgo_seq_stream #(
   reg  [6:0]  target_slot;
   reg         map_request;
   reg  [9:0]  map_address;
+  reg  [2:0]  tag_walk;
 
   assign map_bus = {map_request, map_address} & {11{map_request}};
 
@@ -104,7 +105,8 @@ module pgo_seq_stream #(
   wire [18:0] seek_head_entry = seek_entry[seek_head];
   wire [7:0]  seek_row = seek_head_entry[18:11];
   wire        walk_reads = (walk_state == WALK_Q) | (walk_state == WALK_QDATA) | (walk_state == WALK_P);
-  wire        seek_issue = seek_open & (seek_left != 10'd0) & ~walk_reads &
+  wire        walk_answer = tag_walk[2];
+  wire        seek_issue = seek_open & (seek_left != 10'd0) & ~walk_reads & ~map_hold &
                            ({1'b0, seek_fill} + {1'b0, seek_pending} < SEEK_DEPTH);
   wire [2:0]  seek_tail = seek_head + seek_fill[2:0];
 
@@ -122,34 +124,38 @@ module pgo_seq_stream #(
   always @(posedge clk) begin
     if (rst | kill) begin
       walk_state <= WALK_IDLE;
-      walk_done <= 1'b0;
       map_request <= 1'b0;
       request_seek <= 1'b0;
       seek_open <= 1'b0;
       seek_epoch <= 1'b0;
     end
+    // The walk of a column starts with its factor phase, while the last column's is over
+    else if (walk_go) begin
+      map_request <= 1'b0;
+      request_seek <= 1'b0;
+      seek_open <= 1'b0;
+      q_index <= 10'd0;
+      walk_state <= (list_count != 10'd0) ? WALK_Q : WALK_IDLE;
+    end
     else begin
       map_request <= 1'b0;
       request_seek <= 1'b0;
       case (walk_state)
+        // Waits for the next column's walk_go
         WALK_IDLE: begin
-          if (go) begin
-            walk_done <= 1'b0;
-            if (list_count != 10'd0) begin
-              q_index <= 10'd0;
-              walk_state <= WALK_Q;
-            end
-          end
         end
 
-        // A new q drops the seek words of the last one
+        // A new q drops the seek words of the last one. The walk reads the map only in
+        // cycles that the factor sequencer leaves free (map_hold low).
         WALK_Q: begin
-          map_request <= 1'b1;
-          map_address <= list_pointer + q_index;
-          seek_open <= 1'b0;
-          seek_epoch <= ~seek_epoch;
-          walk_return <= WALK_QDATA;
-          walk_state <= WALK_WAIT;
+          if (!map_hold) begin
+            map_request <= 1'b1;
+            map_address <= list_pointer + q_index;
+            seek_open <= 1'b0;
+            seek_epoch <= ~seek_epoch;
+            walk_return <= WALK_QDATA;
+            walk_state <= WALK_WAIT;
+          end
         end
 
         // Entry q is also entry p of the diagonal target
@@ -160,10 +166,12 @@ module pgo_seq_stream #(
           row_p <= walk_word[18:11];
           la_bank <= walk_word[3:0];
           la_slot <= walk_word[10:4];
-          map_request <= 1'b1;
-          map_address <= {2'd0, walk_word[18:11]};
-          walk_return <= WALK_DIAG;
-          walk_state <= WALK_WAIT;
+          if (!map_hold) begin
+            map_request <= 1'b1;
+            map_address <= {2'd0, walk_word[18:11]};
+            walk_return <= WALK_DIAG;
+            walk_state <= WALK_WAIT;
+          end
         end
 
         // Column e_q: diagonal place and the list to seek targets in
@@ -179,10 +187,12 @@ module pgo_seq_stream #(
         end
 
         WALK_P: begin
-          map_request <= 1'b1;
-          map_address <= list_pointer + p_index;
-          walk_return <= WALK_PDATA;
-          walk_state <= WALK_WAIT;
+          if (!map_hold) begin
+            map_request <= 1'b1;
+            map_address <= list_pointer + p_index;
+            walk_return <= WALK_PDATA;
+            walk_state <= WALK_WAIT;
+          end
         end
 
         WALK_PDATA: begin
@@ -220,14 +230,13 @@ module pgo_seq_stream #(
             end
             else begin
               seek_open <= 1'b0;
-              walk_done <= 1'b1;
               walk_state <= WALK_IDLE;
             end
           end
         end
 
         WALK_WAIT: begin
-          if (map_valid && !seek_answer) begin
+          if (walk_answer) begin
             walk_word <= map_data[30:0];
             walk_state <= walk_return;
           end
@@ -256,12 +265,14 @@ module pgo_seq_stream #(
     tag_epoch <= {tag_epoch[1:0], request_epoch};
     if (rst | kill) begin
       tag_seek <= 3'd0;
+      tag_walk <= 3'd0;
       seek_pending <= 4'd0;
       seek_fill <= 4'd0;
       seek_head <= 3'd0;
     end
     else begin
       tag_seek <= {tag_seek[1:0], map_request & request_seek};
+      tag_walk <= {tag_walk[1:0], map_request & ~request_seek};
       seek_pending <= seek_pending + {3'd0, seek_issue} - {3'd0, seek_answer};
       if (seek_fresh)
         seek_entry[seek_tail] <= map_data[18:0];
@@ -329,7 +340,6 @@ module pgo_seq_stream #(
   reg  [1:0]  word_last;
   reg  [3:0]  load_age;
   reg         prep_ready;
-  reg         primed;
   reg         second_op;
   reg         stream_active;
   reg         finished;
@@ -360,14 +370,6 @@ module pgo_seq_stream #(
   reg         round_take;
 
   assign queue_pop = (prep_state == PREP_HOLD);
-
-  // A column's first round waits until the queue is full or the walk is over
-  always @(posedge clk) begin
-    if (rst | kill | go)
-      primed <= 1'b0;
-    else if (queue_full | walk_done)
-      primed <= 1'b1;
-  end
 
   always @(posedge clk) begin
     if (rst | kill) begin
@@ -404,7 +406,7 @@ module pgo_seq_stream #(
 
         // C rows of the running round are read in its first pass, so loads wait for cycle 3
         PREP_DEAL: begin
-          if (primed && !prep_ready && (!round_running || round_cycle >= 6'd2)) begin
+          if (!prep_ready && (!round_running || round_cycle >= 6'd2)) begin
             next_items <= round_items;
             deal_valid <= 1'b1;
             prep_op <= next_op;

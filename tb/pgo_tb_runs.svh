@@ -85,13 +85,17 @@
   endtask
 
   // ================================================================== update rate
-  // One job of a rate case, by default the one made for the lanes in HWCFG. The run prints
-  // no FIGURE line, because the throughput figure is taken from the workload run alone.
+  // One job of a rate case, by default the one made for the lanes in HWCFG. Any clean case
+  // runs at any lane count, since the poses do not depend on N. +job_cycles_max bounds
+  // JOB_CYCLES. The run prints no FIGURE line, because the throughput figure is taken from
+  // the workload run alone.
   localparam int LANE_CYCLES_LIMIT = 216;
 
   task automatic run_rate();
     logic [31:0] updates;
     logic [31:0] update_cycles;
+    logic [31:0] job_cycles;
+    longint      job_cycles_max;
     longint      lane_cycles;
     real         interval;
 
@@ -99,8 +103,8 @@
     check_identity();
     traffic_on();
     load_case(case_or((lanes == 6) ? "rate6_p10" : "rate_p24"));
-    if (case_lanes != 0 && case_lanes != lanes)
-      fail($sformatf("case %s was made for %0d lanes, the design has %0d", case_name, case_lanes, lanes));
+    if (!$value$plusargs("job_cycles_max=%d", job_cycles_max))
+      job_cycles_max = -1;
     if (case_code != ERR_NONE || case_updates === 32'hFFFF_FFFF)
       fail($sformatf("case %s has no clean job with a known update count, so the rate cannot be checked", case_name));
     place_case(case_poses, 1, case_iters == 0);
@@ -114,11 +118,12 @@
     // counters
     csr_read(CSR_UPD_COUNT, updates);
     csr_read(CSR_UPD_CYCLES, update_cycles);
+    csr_read(CSR_JOB_CYCLES, job_cycles);
     lane_cycles = longint'(lanes) * longint'(update_cycles);
     interval    = (updates == 0) ? 0.0 : real'(update_cycles) / real'(updates);
-    note($sformatf("%s: N %0d, UPD_COUNT %0d, UPD_CYCLES %0d, N x interval %.2f, limit %0d x UPD_COUNT = %0d",
+    note($sformatf("%s: N %0d, UPD_COUNT %0d, UPD_CYCLES %0d, N x interval %.2f, limit %0d x UPD_COUNT = %0d, JOB_CYCLES %0d",
                    case_name, lanes, updates, update_cycles, lanes * interval,
-                   LANE_CYCLES_LIMIT, LANE_CYCLES_LIMIT * longint'(updates)));
+                   LANE_CYCLES_LIMIT, LANE_CYCLES_LIMIT * longint'(updates), job_cycles));
 
     compare_poses(1, case_name);
     if (updates !== case_updates)
@@ -129,6 +134,8 @@
       fail($sformatf("%s: N x UPD_CYCLES = %0d exceeds %0d x UPD_COUNT = %0d (N x interval %.2f)",
                      case_name, lane_cycles, LANE_CYCLES_LIMIT, LANE_CYCLES_LIMIT * longint'(updates),
                      lanes * interval));
+    if (job_cycles_max >= 0 && longint'(job_cycles) > job_cycles_max)
+      fail($sformatf("%s: JOB_CYCLES %0d exceeds the bound of %0d", case_name, job_cycles, job_cycles_max));
     clear_interrupts(ERR_NONE);
   endtask
 
