@@ -126,6 +126,117 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
     route_changes $block $before $round
 }
 
+# ---- clock skew trim ------------------------------------------------------
+
+# Routing spreads the tree's arrivals beyond the tree stage's estimate (R19:
+# 28.2 ps of skew at SS at the tree stage, 67.5 ps routed, where two flops of
+# the AXI manager, each alone on a leaf buffer, arrived 7.5 ps before the
+# window). A leaf buffer whose sinks all arrive early takes the next slower
+# threshold flavor of the same cell, SLVT to LVT or LVT to RVT. The flavors
+# share footprint and pins, so nothing is placed or routed again. Arrivals are
+# taken at SS midway between the early and the late arrival, as the clock
+# report takes them. A leaf is slowed only when it drives flops alone, its
+# latest sink stays clock_trim_room before the latest sink of the block, and
+# its flops keep the setup and hold slack of the settings.
+# Window and margins of the trim, in ps: sinks more than clock_trim_skew before
+# the latest are early; a slowed leaf keeps clock_trim_room before the latest
+# sink, clock_trim_setup of setup slack on its flops' outputs and
+# clock_trim_hold of hold slack on their inputs.
+set clock_trim_skew   56.0
+set clock_trim_room   15.0
+set clock_trim_setup  25.0
+set clock_trim_hold   20.0
+set clock_trim_passes 2
+
+proc slow_arrival {pin} {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "eco skew: no rising arrival of clk at [get_full_name $pin]: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc pin_slack {pin kind} {
+    set slack [get_property $pin $kind]
+    if {![string is double -strict $slack]} { return 1e9 }
+    return $slack
+}
+
+proc clock_sinks {block} {
+    set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend sinks [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/clk] }
+    }
+    return $sinks
+}
+
+proc trim_clock_skew {block} {
+    global clock_trim_skew clock_trim_room clock_trim_setup clock_trim_hold clock_trim_passes
+    set slower {_SL _L _L _R}
+    for {set pass 1} {$pass <= $clock_trim_passes + 1} {incr pass} {
+        set arrivals [dict create]
+        foreach pin [clock_sinks $block] { dict set arrivals [get_full_name $pin] [slow_arrival $pin] }
+        set times  [dict values $arrivals]
+        set latest [tcl::mathfunc::max {*}$times]
+        set first  [tcl::mathfunc::min {*}$times]
+        puts [format "eco skew: pass %d: sinks %.1f to %.1f ps at SS, skew %.1f ps" \
+            $pass $first $latest [expr {$latest - $first}]]
+        if {$pass > $clock_trim_passes || $latest - $first <= $clock_trim_skew} break
+
+        # leaf buffers behind the early sinks
+        set leaves [dict create]
+        dict for {name time} $arrivals {
+            if {$time >= $latest - $clock_trim_skew} continue
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { dict set leaves [[$iterm getInst] getName] $net }
+            }
+        }
+        set slowed 0
+        dict for {leaf net} $leaves {
+            set inst   [$block findInst $leaf]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF[^_]*_ASAP7_75t)(_SL|_L)$} $master -> base flavor]} {
+                puts "eco skew: $leaf ($master) has no slower flavor"
+                continue
+            }
+            set fit 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set sink [$iterm getInst]
+                set pin  [get_full_name [sta::db_inst_to_sta $sink]]/[[$iterm getMTerm] getName]
+                if {![string match SDF* [[$sink getMaster] getName]] || ![dict exists $arrivals $pin] ||
+                    [dict get $arrivals $pin] > $latest - $clock_trim_room} {
+                    set fit 0
+                    break
+                }
+                foreach other [$sink getITerms] {
+                    if {[$other getNet] eq "NULL" || [$other isClocked]} continue
+                    set sta_pin [sta::db_to_sta_pin $other]
+                    if {[$other isOutputSignal] && [pin_slack $sta_pin slack_max] < $clock_trim_setup} { set fit 0 }
+                    if {[$other isInputSignal] && [pin_slack $sta_pin slack_min] < $clock_trim_hold} { set fit 0 }
+                }
+                if {!$fit} break
+            }
+            if {!$fit} {
+                puts "eco skew: $leaf left: it drives a cell other than a flop, or a flop lacks room or slack"
+                continue
+            }
+            set next [dict get $slower $flavor]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $base$next]
+            $inst setDoNotTouch 1
+            puts "eco skew: $leaf $master to $base$next"
+            incr slowed
+        }
+        if {!$slowed} break
+    }
+}
+
+trim_clock_skew $block
+
 # ---- port buffers ---------------------------------------------------------
 
 # An input port whose loads include a cell other than a buffer or an
