@@ -244,18 +244,32 @@ trim_clock_skew $block
 # own beside the pin, so that a buffer stands at each port that switches. The
 # placement stage buffers the ports that meet logic gates and leaves those
 # that meet only flops, which then have a buffer only where repair put one:
-# on R17 rst_n still met its synchroniser's first flop directly. The clocks
-# are built by the tree stages, and scan_en holds one value in each mode.
+# on R17 rst_n still met its synchroniser's first flop directly. An input
+# port whose farthest load lies more than port_buffer_reach from its pin gets
+# one too: the hand-off timing model lumps the port net into one capacitance,
+# and on R19 the ring inputs, whose buffers stood 110 um from the west edge,
+# read up to 15.1 ps apart from the flat design at SS, while the AXI inputs,
+# at most 92 um long, stayed within 6 ps. The clocks are built by the tree
+# stages, and scan_en holds one value in each mode.
+set port_buffer_reach 100.0
+
 proc unbuffered_ports {block} {
+    global port_buffer_reach
+    set dbu [$block getDbUnitsPerMicron]
     set ports {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
         if {[regexp {^(clk|ring_clk|scan_en)$} [$bterm getName]]} continue
         set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
         foreach iterm [$net getITerms] {
             if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            set far [expr {$input && (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu > $port_buffer_reach}]
+            if {$far || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
                 lappend ports $bterm
                 break
             }
