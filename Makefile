@@ -169,7 +169,7 @@ CLOCK_SPEF    ?= $(if $(filter $(ECO_DIR)/eco.odb,$(CLOCK_DB)),$(wildcard $(ECO_
 # The pin table of the integration notes, from the routed DEF, and the routed
 # bus plan table of the bus plan document, from the bus plan check. Both name
 # the run they come from.
-DOC_RUN       ?= R18
+DOC_RUN       ?= R19
 
 pin-table: $(ECO_DIR)/eco.def scripts/pin_table.py
 	python3 scripts/pin_table.py $(ECO_DIR)/eco.def doc/pins.rst $(DOC_RUN)

@@ -136,7 +136,7 @@ region as wide as the bank's macros and 30 um deep from the band edge. The
 regions are removed before legalisation, so that clock and repair buffers can
 stand among the station registers. The write data station of each bank and
 its clock gate join the bank's group as well. The setting is on from
-run R14, and in the closing run R18.
+run R14, and in the closing run R19.
 
 ===========
 4. Segments
@@ -253,8 +253,8 @@ the make command line select another database or parasitics file.
 6. Results
 ==========
 
-The closing run R18 passes all 91 segments with its extracted parasitics
-(SPEF) and propagated clocks, and no station lies beyond its reach (run 20).
+The closing run R19 passes all 91 segments with its extracted parasitics
+(SPEF) and propagated clocks, and no station lies beyond its reach (run 21).
 The slacks rest on the typical-only SRAM view with its 10% derate, so they are
 estimates. The outcome by kind of segment is listed below. Repeaters are the
 buffers and inverters on the worst path of each segment after routing.
@@ -263,28 +263,30 @@ buffers and inverters on the worst path of each segment after routing.
 Segment                                   Rows   Pass   Worst slack  Repeaters   Longest
                                                         (ps)         found       (um)
 ========================================  =====  =====  ===========  ==========  ===========
-Command, issue to bank command            12     12     143.4        0 to 4      295
-Command, row write to bank command        12     12     109.1        1 to 6      302
-Command, bank command to SRAM             12     12     332.9        2 to 6      96
-Read data, SRAM to bank read              12     12     303.0        0 to 1      82
-Read data, bank read to centre            12     12     50.3         5 to 8      260
-Read data, centre to operand              1      1      23.8         4           56
-Write data, result to centre write        1      1      296.4        3           29
-Command, result to centre write           1      1      424.0        1           4
-Write data, centre write to row write     2      2      415.2        1           31
-Command, centre write to row write        2      2      292.6        1           17
-Write data, row write to bank command     12     12     62.4         3 to 6      303
-Write data, bank command to SRAM          12     12     237.3        1 to 5      62
+Command, issue to bank command            12     12     165.9        0 to 3      306
+Command, row write to bank command        12     12     125.0        2 to 5      311
+Command, bank command to SRAM             12     12     378.2        2 to 5      96
+Read data, SRAM to bank read              12     12     287.3        0 to 2      82
+Read data, bank read to centre            12     12     71.8         3 to 8      256
+Read data, centre to operand              1      1      89.6         2           49
+Write data, result to centre write        1      1      322.8        2           24
+Command, result to centre write           1      1      427.7        1           4
+Write data, centre write to row write     2      2      425.3        1           19
+Command, centre write to row write        2      2      324.8        1           9
+Write data, row write to bank command     12     12     93.6         3 to 6      312
+Write data, bank command to SRAM          12     12     349.4        1 to 6      62
 Total                                     91     91
 ========================================  =====  =====  ===========  ==========  ===========
 
-The read data segment from the centre register to the operand registers has
-the least slack (23.8 ps). On the worst paths of the 48 long segments, M6 is
-among the two layers with the most wire on 44 and M7 on 21. The routed
-repeater count is above the planned one on 41 of the 48 long segments, equal
-on 5 and below on 2.
+The read data segment from bank 10's read station to the centre has the
+least slack (71.8 ps). On the worst paths of the 48 long segments, M6 is
+among the two layers with the most wire on 39 and M7 on 22. The routed
+repeater count is above the planned one on 42 of the 48 long segments, equal
+on 4 and below on 2.
 
-In R16 (run 17), built from the RTL before the update stream's change, the
+In R18 (run 20), built from the RTL before the update stream's latest
+change, the least slack was 23.8 ps, on the read data segment from the centre
+register to the operand registers. In R16 (run 17), built from the RTL before the update stream's change, the
 least slack was 11.0 ps, on the write data segment from the row write station
 to bank 0's command station.
 
@@ -304,7 +306,7 @@ Bank   L_RD (cycles, limit 6)   L_WB (cycles, limit 6)
 0-11   5                        4
 =====  =======================  =======================
 
-The full report of ``make bus-plan`` on R18 follows, one row per segment
+The full report of ``make bus-plan`` on R19 follows, one row per segment
 with its width, stations, length, worst slack, planned and found repeaters,
 and planned and used layers.
 

@@ -46,7 +46,7 @@ selected by name (``+test=NAME``) in the top-level testbench.
 | O3/L3 | With one A row per lane, an update took 72   | serious  | Output rows are dealt to the lanes from  | workload at the built N = 2.     |
 |       | cycles at N = 4 against 54, and 72 cycles at |          | a continuous stream of updates, with     | The workload job at N = 2 to 6   |
 |       | N = 5 against 43.2.                          |          | buffered B and C registers. The mean     | (108.0, 72.0, 54.71, 44.75,      |
-|       |                                              |          | interval is 216/N where N divides 6,     | 36.0, run 20). make update-rate  |
+|       |                                              |          | interval is 216/N where N divides 6,     | 36.0, run 21). make update-rate  |
 |       |                                              |          | which includes the built N = 2. At N = 4 | at N = 2 and 6.                  |
 |       |                                              |          | and 5 the partly filled last round of    |                                  |
 |       |                                              |          | each column adds 1.3% and 3.6%.          |                                  |
@@ -119,9 +119,9 @@ selected by name (``+test=NAME``) in the top-level testbench.
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B1    | With RVT clock buffers the insertion delay   | serious  | SLVT clock buffers, a trunk and H-tree   | Clock figures of the routed,     |
 |       | from the corner pin to the far corner came   |          | placed by hand with wide wires on M6 and | extracted design. Open at        |
-|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present: insertion 434.4 ps and  |
-|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 51.5 ps at SS on R18 (run   |
-|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | 20), trunk and H-tree within     |
+|       | to about 475 ps against 380 ps. The clock    |          | M7, clock wire RC from M6 and M7, a      | present: insertion 434.1 ps and  |
+|       | wire RC of the flow was twice the M6 and M7  |          | pocket at the corner, bank clock pins    | skew 58.7 ps at SS on R19 (run   |
+|       | value, and the corner bank left no room for  |          | toward the band and a written insertion  | 21), trunk and H-tree within     |
 |       | the root buffer.                             |          | budget.                                  | budget, leaf part over.          |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B2    | The 680 ps stage budget assumed 86 ps of     | serious  | The budget is about 590 ps of nominal    | Routed and extracted design at   |
@@ -133,7 +133,7 @@ selected by name (``+test=NAME``) in the top-level testbench.
 |       | AND-OR trees at the inner end of each        |          | The read stations hold zero when idle,   | route overflow). Bus plan check  |
 |       | quadrant put 1,960 wires through one cut.    |          | so the select is an OR chain that meets  | on the routed design: every      |
 |       |                                              |          | at the row centre, and every cut carries | segment has positive slack, and  |
-|       |                                              |          | one 384-bit bus.                         | all 91 pass on R18 (run 20).     |
+|       |                                              |          | one 384-bit bus.                         | all 91 pass on R19 (run 21).     |
 |       |                                              |          |                                          | Before the station regions 23 of |
 |       |                                              |          |                                          | 91 failed on station placement.  |
 +-------+----------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -488,14 +488,14 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R18 (run 20), which prints the range for each interface.
+on the routed run R19 (run 21), which prints the range for each interface.
 
 =======  ===========  ===============  ===============  ===================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
 =======  ===========  ===============  ===============  ===================================
-SS       404.5        326.7            469.7            AXI input hold, AXI output hold
-TT       315.3        270.8            365.9            AXI input hold, AXI output hold
-FF       268.5        244.6            297.9            AXI input hold, AXI output hold
+SS       395.2        326.4            479.2            AXI input hold, AXI output hold
+TT       305.5        264.9            348.1            AXI input hold, AXI output hold
+FF       258.7        231.5            283.1            AXI input hold, AXI output hold
 =======  ===========  ===============  ===============  ===================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
@@ -510,8 +510,11 @@ owner. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL. The figures of sections 8.2 to 8.4 come from the routed run R18,
-whose views passed all three checks (run 20).
+the RTL. The views of the routed run R19 passed all three checks (run 21).
+The arrival and SDC figures of sections 8.3 and 8.4 were taken on the routed
+run R18 (run 20) and have not been taken again on R19; the model differences
+are R19's. On R19 the hand-off SDC gives port slacks at most 35.8 ps (SS),
+30.8 ps (TT) and 25.9 ps (FF) below sign-off (run 21).
 
 =============================  ==================================================
 File                           Content
@@ -599,8 +602,8 @@ net at once, where the routed net hides part of it behind the wire resistance.
 The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
 ``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
 routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R18 the largest difference is 7.4 ps at SS, 6.8 ps
-at TT and 7.2 ps at FF (run 20).
+between table points. On R19 the largest difference is 6.0 ps at SS, 5.8 ps
+at TT and 4.9 ps at FF (run 21 and the CI clone of the same layout).
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -622,7 +625,7 @@ Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 --------
 
 Every signal pin lies on the edge planned in section 1, as the table below
-gives it for the routed run R18. The exact shape of each pin is in the
+gives it for the routed run R19. The exact shape of each pin is in the
 abstract view.
 
 .. include:: pins.rst
@@ -639,8 +642,8 @@ an ideal supply along its whole length. The block routes no signal above M7,
 so M8 and M9 over the block carry only the grid.
 
 The 3% static IR drop of the specification belongs to the block's own grid,
-from its M9 pins to the cell rails. On R18 the block's own drop is 1.15% on
-VDD and 1.75% on VSS (run 20), within that share. R14, whose grid left one
+from its M9 pins to the cell rails. On R19 the block's own drop is 1.15% on
+VDD and 1.57% on VSS (run 21), within that share. R14, whose grid left one
 rail end fed from one side only, gave 3.06% and 2.12% (run 15). The drop of
 the SoC grid and its bumps down to the block's M9 straps adds to it and is the
 SoC's to budget.
@@ -666,12 +669,13 @@ while one is in service gets an error response, and a third is dropped (section
 The block has 16 scan chains of muxed scan flops, stitched by placement. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every scan flop
 (``SDFHx1_ASAP7_75t_R``) shifts out its inverted state, so a chain of odd
-length inverts. The chains are listed below for R18.
+length inverts. The chains are listed below for R19.
 
 ========  ============  =========  ==================================
 Chain     Clock         Flops      Ports
 ========  ============  =========  ==================================
-0 to 14   ``clk``       2,025      ``scan_in[n]``, ``scan_out[n]``
+0 to 4    ``clk``       2,026      ``scan_in[n]``, ``scan_out[n]``
+5 to 14   ``clk``       2,025      ``scan_in[n]``, ``scan_out[n]``
 15        ``ring_clk``  369        ``scan_in[15]``, ``scan_out[15]``
 ========  ============  =========  ==================================
 
@@ -682,8 +686,8 @@ routed netlist (``make scan-shift-routed``). No test patterns are delivered.
 8.9 Power
 ---------
 
-The block draws 300.2 mW at TT in the sustained workload (``workload`` run,
-whole sign-off run 20 on R18), 0.43 A on each rail at 0.7 V. The SRAMs take
+The block draws 299.4 mW at TT in the sustained workload (``workload`` run,
+whole sign-off run 21 on R19), 0.43 A on each rail at 0.7 V. The SRAMs take
 127.2 mW of it by the specification's estimate per macro, so the figure is an
 estimate too. The activity comes from a simulation without cell delays, which
 leaves glitch power out.

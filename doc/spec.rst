@@ -645,7 +645,7 @@ update. At the built N = 2 every update fills exactly three rounds.
 Because columns do not overlap, the last round of a column is only partly
 filled when N does not divide the 6c rows of its c updates. The workload job
 of the testbench (18 poses, 177 updates) gives the intervals below at each N
-(run 20). The specification's limit of 216 lane-cycles an update is met where
+(run 21). The specification's limit of 216 lane-cycles an update is met where
 N divides 6 and missed at N = 4 and 5.
 
 =====  ==========  ================  ==================
@@ -804,13 +804,13 @@ nearest earlier one. Every scan flop inverts, so a chain of odd length returns
 the complement of its input. In ``shift`` mode ``scan_en`` is held at 1 and
 both clocks run at 10 ns.
 
-The chains of the last placement at N = 2 are listed below.
+The chains of the placement of R19 (N = 2) are listed below.
 
 =========  ==========  ==========
 Chains     Length      Clock
 =========  ==========  ==========
-0 to 11    2,007       ``clk``
-12 to 14   2,006       ``clk``
+0 to 4     2,026       ``clk``
+5 to 14    2,025       ``clk``
 15         369         ``ring_clk``
 =========  ==========  ==========
 
@@ -979,37 +979,40 @@ where it is 23.4 ps per 100 um, with a far-end slew under 50 ps. Steps of
 of which 49 ps are the pin's driver and the root.
 
 The insertion delay from the corner pin is budgeted by part of the clock
-path as follows. The measured columns are the routed runs R14, R16 and R18
+path as follows. The measured columns are the routed runs R14, R16 and R19
 at SS, each split along the path of its latest register (``make
 clock-report``). R14 holds the bank stations near their banks during global
 placement (section 9.4), R16 has the placement and tree settings of R14
-with the grid of section 9.7, and R18 is R16's flow on the present RTL, with
-the port buffer step of the ECO stage. The routing row is the change of the
+with the grid of section 9.7, and R19 is R16's flow on the present RTL, with
+the skew trim and the port buffer step of the ECO stage. The routing row is the change of the
 latest arrival from the tree stage to the routed layout.
 
 ==========================================  ========  ==================  ==================  ==================
-Part                                        Budget    R14 at SS           R16 at SS           R18 at SS
+Part                                        Budget    R14 at SS           R16 at SS           R19 at SS
 ==========================================  ========  ==================  ==================  ==================
-Port driver and trunk, pin to centre        165       158.5               158.6               155.8
-H-tree, centre to tap output                55        49.9                49.7                48.7
-Tap output to clock gate                    75        123.9 (3 buffers)   113.1 (3 buffers)   124.5 (3 buffers)
-Clock gate                                  25        25.2                20.5                21.8
-Behind the gate                             40        81.8 (2 buffers)    96.0 (2 buffers)    83.6 (2 buffers)
-Routing over the tree-stage estimate        20        16.3 (within the    14.7 (within the    18.4 (within the
+Port driver and trunk, pin to centre        165       158.5               158.6               156.7
+H-tree, centre to tap output                55        49.9                49.7                49.5
+Tap output to clock gate                    75        123.9 (3 buffers)   113.1 (3 buffers)   116.9 (3 buffers)
+Clock gate                                  25        25.2                20.5                22.8
+Behind the gate                             40        81.8 (2 buffers)    96.0 (2 buffers)    88.3 (2 buffers)
+Routing over the tree-stage estimate        20        16.3 (within the    14.7 (within the    14.5 (within the
                                                       above)              above)              above)
-Total (specification's limit)               380       439.3               437.7               434.4
+Total (specification's limit)               380       439.3               437.7               434.1
 ==========================================  ========  ==================  ==================  ==================
 
 The trunk, the H-tree and the gate meet their parts. Between the tap and the
-register the latest path takes 230.9 ps in R14, 229.6 ps in R16 and 229.9 ps
-in R18 against 140, each through five buffers, three above its clock gate
+register the latest path takes 230.9 ps in R14, 229.6 ps in R16 and 228.0 ps
+in R19 against 140, each through five buffers, three above its clock gate
 and two behind it. The budget leaves room for two buffer levels between the
 tap and the gate and none behind it. Routing raises the skew from the tree
 stage's estimate: in R14 from 26.6 ps to 54.2 ps at SS, in R16 from 26.6 ps
-to 59.0 ps and in R18 from 17.9 ps to 51.5 ps, since routing moves the
-latest registers 16.3, 14.7 and 18.4 ps later and the earliest 11.3, 17.7
-and 15.2 ps earlier than the estimate. Skew must stay within 60 ps with the
-SRAM clock pins included.
+to 59.0 ps and in R19 from 27.9 ps to 67.5 ps, since routing moves the
+latest registers 16.3, 14.7 and 14.5 ps later and the earliest 11.3, 17.7
+and 25.1 ps earlier than the estimate. Skew must stay within 60 ps with the
+SRAM clock pins included. In R19 the two earliest sinks were flops alone on
+their leaf buffers, 8.8 ps before the next; the ECO stage's skew trim gives
+such leaf buffers a slower threshold flavor of the same cell, which took R19
+to 58.7 ps.
 
 A tree built from the sink locations was tried in run 18 and is not adopted.
 It places eight branch buffers and about 90 taps at the weighted centres of
@@ -1109,11 +1112,12 @@ R13     0.544 um at 5.4 um, full    17,885          1.15/1.39%
 R14     0.544 um at 5.4 um, full    17,885          **3.06**/2.12%
 R16     0.544 um at 5.4 um, full    17,885          1.15/1.78%
 R18     0.544 um at 5.4 um, full    17,885          1.15/1.75%
+R19     0.544 um at 5.4 um, full    17,885          1.15/1.57%
 ======  ==========================  ==============  ============
 
 The drops are the sign-off's static analysis with the supplies ideal at the
 M9 pin shapes (run 05 for R8, the IR check alone for R9 and R10, the whole
-sign-off run 12 for R13, run 15 for R14, run 17 for R16 and run 20 for R18). The worst points
+sign-off run 12 for R13, run 15 for R14, run 17 for R16, run 20 for R18 and run 21 for R19). The worst points
 lie at the block map SRAMs on the north edge of the centre, (309.7, 243.4 um) for VDD and
 (318.1, 243.8 um) for VSS in R13. In R14 the VDD drop breaks the limit at the
 west end of row 808 (316.9, 220.6 um), where the row starts beside a macro
@@ -1202,8 +1206,8 @@ exercise the AXI manager and the ring node on their own.
 ===========
 
 The targets and the measured results are listed below, each from the run
-named beside it. R18 is the closing routed run of the flow, with its ECO
-stage, and run 20 built it and ran its whole sign-off and the project's own
+named beside it. R19 is the closing routed run of the flow, with its ECO
+stage, and run 21 built it and ran its whole sign-off and the project's own
 checks. Slack and latency figures that include SRAM arcs rest on the
 typical-only SRAM view with its 10% derate and are estimates. Figures in bold
 miss their target.
@@ -1211,23 +1215,23 @@ miss their target.
 =======================================  ==========================  ==========================================
 Target                                   Limit                       Measured
 =======================================  ==========================  ==========================================
-Setup slack, func, SS                    >= 0 ps                     +24.0 ps (run 20), estimate
-Hold slack, func, FF                     >= 0 ps                     +8.6 ps (run 20), estimate
-Setup and hold, shift                    >= 0 ps                     +6.17 ns setup at SS, +8.6 ps hold at FF (run 20), estimate
-Core clock skew, SS                      <= 60 ps                    51.5 ps (R18, run 20)
-Core insertion delay from corner pin     <= 380 ps                   **434.4 ps** at SS (R18, run 20)
-SLVT share of cells                      <= 32%                      9.8% (R18, run 20)
-Utilization at RTL freeze                56%                         55.9% placed (R18, run 20)
-Static IR drop a rail                    <= 3%                       1.15% VDD, 1.75% VSS (run 20), estimates
+Setup slack, func, SS                    >= 0 ps                     +24.3 ps (run 21), estimate
+Hold slack, func, FF                     >= 0 ps                     +12.9 ps (run 21), estimate
+Setup and hold, shift                    >= 0 ps                     sign-off slack check passed (run 21), estimate
+Core clock skew, SS                      <= 60 ps                    58.7 ps (R19, run 21)
+Core insertion delay from corner pin     <= 380 ps                   **434.1 ps** at SS (R19, run 21)
+SLVT share of cells                      <= 32%                      10.0% (R19, run 21)
+Utilization at RTL freeze                56%                         55.8% placed (R19, run 21)
+Static IR drop a rail                    <= 3%                       1.15% VDD, 1.57% VSS (run 21), estimates
 Bank read latency L_RD, all 12 banks     5 cycles (limit 6)          5 cycles, store unit testbench
 Write-back latency L_WB, all 12 banks    4 cycles (limit 6)          4 cycles, store unit testbench
 Update interval x N                      <= 216 cycles               108 x 2 = 216, ``workload`` and ``capacity``;
-                                                                     216.00 in the five rate jobs (run 20)
-Standard cells                           about 82,000 (estimate)     86,683 synthesized, 127,102 routed (R18)
-Routed stations match the bus plan       every bank bus              91 of 91 segments (R18, run 20)
-Station segment slack                    > 0 ps                      worst +23.8 ps (R18, run 20), estimate
-Testbench runs                           all 10 pass                 10 of 10 (run 20), ``capacity`` passes
-No unknown control output after reset    four-state simulation       9 of 9 outputs known (synthesized netlist, run 20)
-Scan shift through every chain           16 chains                   16 of 16 (R18 routed netlist, run 20)
-Routed netlist equal to the RTL          equivalence proved          proved (R18, run 20)
+                                                                     216.00 in the 17 rate jobs (run 21)
+Standard cells                           about 82,000 (estimate)     86,827 synthesized, 125,884 routed (R19)
+Routed stations match the bus plan       every bank bus              91 of 91 segments (R19, run 21)
+Station segment slack                    > 0 ps                      worst +71.8 ps (R19, run 21), estimate
+Testbench runs                           all 10 pass                 10 of 10 (run 21), ``capacity`` passes
+No unknown control output after reset    four-state simulation       9 of 9 outputs known (synthesized netlist, run 21)
+Scan shift through every chain           16 chains                   16 of 16 (R19 routed netlist, run 21)
+Routed netlist equal to the RTL          equivalence proved          proved (R19, run 21)
 =======================================  ==========================  ==========================================

@@ -62,6 +62,9 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 20    R17, update stream, routed      ECO, 4 rounds   +12.0      0.0        +13.1       0         0      20,615
 20    R18, rst_n port buffer          ECO, 4 rounds   +12.0      0.0        +13.1       0         0      20,615
 20    R18, sign-off                   sign-off        +24.0      0.0        +8.6                  0      20,615
+21    R19 before the trim             ECO, 1 round    +9.2       0.0        +15.6       0         0      20,690
+21    R19, sign-off of b97fef1        sign-off                                                    0      20,690
+21    R19, long inputs buffered       sign-off        +24.3      0.0        +12.9                 0      20,691
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and

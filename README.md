@@ -10,49 +10,48 @@ ASAP7 block with 46 SRAM macros, a 1.2 GHz core clock, an AXI4 manager to DRAM a
 
 ![Routed layout: M6 (blue) and M7 (pink) over the bank rows](doc/layout_routed.png)
 
-The block is **not signed off**. Version 1.3 was built from commit `0122d27` by
-`make signoff` on a clean checkout (run 20, layout R18). Its build folder was a copy of
-a clean CI build of the previous commit `a047f70`, in which the ECO stage, the only
-stage that `0122d27` changes, had been run again with the new script; make found every
-stage up to date by content, so the GDS and every check ran in run 20. CI on another
-clean checkout of `0122d27`, with an empty build folder, rebuilt every stage and gave
-the same routed DEF, byte for byte. The whole sign-off ended SIGNOFF OPEN: 26 checks
-passed, the static IR drop among them (1.15% VDD, 1.75% VSS), the lock check had
-nothing to compare in the clone, and the mutant score stayed open at 23 of 30 caught
-against 26. Of the project's own checks, the clock report misses the insertion target
-(434.4 ps at SS against 380). Both misses stand in `signoff/pending` with their figures,
-causes and the attempts made at them.
+The block is **not signed off**. Version 1.4 was built from commit `185301c` by
+`make signoff` on a clean checkout (run 21, layout R19). Its build folder was a copy of
+a build of the same commit's flow scripts in a CI clone, so make found every stage up to
+date by content and the GDS and every check ran in run 21. CI on another clean checkout
+of `185301c`, with an empty build folder, rebuilt every stage, passed all 14 steps and
+gave the same routed DEF, byte for byte. The whole sign-off ended SIGNOFF OPEN: 26
+checks passed, the lock check had nothing to compare in the clone, and the mutant score
+stayed open at 23 of 30 caught against 26. Of the project's own checks, the clock
+report misses the insertion target (434.1 ps at SS against 380); the other nine pass.
+Both misses stand in `signoff/pending` with their figures, causes and the attempts made
+at them.
 
 ## Targets and results
 
-All figures come from the closing layout R18, built and checked by run 20 (`make
-signoff` on a clean checkout of commit `0122d27`: the flow, `signoff run
+All figures come from the closing layout R19, built and checked by run 21 (`make
+signoff` on a clean checkout of commit `185301c`: the flow, `signoff run
 signoff/oruro_pgo.toml --record` and the project's own checks on the same database).
 The runs are recorded in `runs/`. The SRAMs have a typical timing view only, derated by
 10% at every corner, so every slack and latency figure that includes an SRAM arc is an
 estimate: the setup and hold slack, the bank latencies' timing and the bus-plan segment
 slack below.
 
-| Target | Limit | Measured on R18 | Run |
+| Target | Limit | Measured on R19 | Run |
 |---|---|---|---|
-| Setup slack, func, SS, 5% OCV | >= 0 ps | +24.0 ps (flow's own extraction +12.0 ps); estimate | sign-off, run 20 |
-| Hold slack, func, FF | >= 0 ps | +8.6 ps (flow's own extraction +13.1 ps); estimate | sign-off, run 20 |
-| Setup and hold, shift mode | >= 0 ps | +6.17 ns setup at SS, +8.6 ps hold at FF; estimate | sign-off, run 20 |
-| Core clock skew | <= 60 ps | 51.5 ps SS, 48.2 ps TT, 49.2 ps FF | `make clock-report`, run 20 |
-| Core insertion from the corner pin | <= 380 ps | **434.4 ps** SS, 342.4 ps TT, 294.2 ps FF (R16: 437.7 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew, and 376.5 ps with 66.3 ps once balanced after routing in run 19; not adopted) | `make clock-report`, run 20 |
-| SLVT share of cells | <= 32% | 9.8% | ECO stage, run 20 |
-| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.9% placed, 57.4% routed | `make check-floorplan`, ECO stage, run 20 |
-| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 20 |
-| Static IR drop per rail | <= 3% | 1.15% VDD, 1.75% VSS; estimates, since the SRAM power is the specification's figure per macro | sign-off, run 20 |
-| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics (estimate) | `make store-latency`, `make bus-plan`, run 20 |
-| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack (estimate) | `make store-latency`, `make bus-plan`, run 20 |
-| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +23.8 ps (estimate) | `make bus-plan`, run 20 |
-| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 216.00 in each of the five rate jobs at 2 and 6 lanes; 2 x 108.0 in the 256-pose job | bench and `make full-job` in run 20, `make update-rate` in CI on `0122d27` |
-| Standard cells | about 82,000 (estimate) | 86,683 synthesized; 127,102 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 20 |
-| Router DRC markers | 0 | 0 | `make check-route`, run 20 |
-| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 20 |
-| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09); survivor 5 is caught by `make sram-writes`, outside sign-off | sign-off, run 20 |
-| Hand-off views against the flat design | within 12 ps | 7.4 ps worst port slack difference (SS; 6.8 ps TT, 7.2 ps FF) | `make handoff-check`, run 20 |
+| Setup slack, func, SS, 5% OCV | >= 0 ps | +24.3 ps (flow's own extraction +9.2 ps); estimate | sign-off, run 21 |
+| Hold slack, func, FF | >= 0 ps | +12.9 ps (flow's own extraction +15.6 ps); estimate | sign-off, run 21 |
+| Setup and hold, shift mode | >= 0 ps | sign-off slack check passed, 36 of 36 items; estimate | sign-off, run 21 |
+| Core clock skew | <= 60 ps | 58.7 ps SS, 50.9 ps TT, 47.7 ps FF, after the ECO stage's skew trim (67.5 ps SS routed before it) | `make clock-report`, run 21 |
+| Core insertion from the corner pin | <= 380 ps | **434.1 ps** SS, 336.7 ps TT, 285.7 ps FF (R18: 434.4 ps SS; a tree built from the sink locations reached 380.7 ps SS with 90.7 ps of skew, and 376.5 ps with 66.3 ps once balanced after routing in run 19; not adopted) | `make clock-report`, run 21 |
+| SLVT share of cells | <= 32% | 10.0% | `make clock-report`, run 21 |
+| Utilization, (cells + macros) / core | 56% at RTL freeze | 55.8% placed, 57.5% routed | `make check-floorplan`, ECO stage, run 21 |
+| Die area and aspect | <= 141,170 um2, 1.95 to 2.05 | 141,169 um2 (529.20 x 266.76 um), 1.98 | sign-off goals, run 21 |
+| Static IR drop per rail | <= 3% | 1.15% VDD, 1.57% VSS; estimates, since the SRAM power is the specification's figure per macro | sign-off, run 21 |
+| Bank read latency L_RD, all 12 banks | <= 6 cycles | 5 cycles; every bank segment has positive slack with extracted parasitics (estimate) | `make store-latency`, `make bus-plan`, run 21 |
+| Write-back latency L_WB, all 12 banks | <= 6 cycles | 4 cycles; every segment has positive slack (estimate) | `make store-latency`, `make bus-plan`, run 21 |
+| Bus plan: stations as planned, positive slack per segment | every segment | 91 of 91 segments, worst slack +71.8 ps (estimate) | `make bus-plan`, run 21 |
+| Update throughput, lanes x interval | <= 216 cycles | 2 x 108 = 216 (`workload`); 216.00 in all 17 jobs of `make update-rate` (five rate cases and the workload at 2 and 6 lanes), each full-rate job also no longer than on commit `7517410`; 2 x 108.0 in the 256-pose job | bench, `make update-rate` and `make full-job`, run 21 |
+| Standard cells | about 82,000 (estimate) | 86,827 synthesized; 125,884 routed with tree, repair, hold and scan buffers | synthesis, ECO stage, run 21 |
+| Router DRC markers | 0 | 0 | `make check-route`, run 21 |
+| Sign-off DRC | no class beyond a stock block's | pass | sign-off, run 21 |
+| Mutants caught | 26 of 30 (85%) | **23 of 30** (76.7%); the seven survivors change no output in any run (run 09); survivor 6 is caught by `make sram-writes`, outside sign-off | sign-off, run 21 |
+| Hand-off views against the flat design | within 12 ps | 6.0 ps worst port slack difference (SS; 5.8 ps TT, 4.9 ps FF from the same layout in the CI clone) | `make handoff-check`, run 21 |
 
 The die is 529.20 x 266.76 um; the core is 524.88 x 262.44 um (137,750 um2), 2:1 with
 the long side east-west, which gives the specification's 56% after placement. `LANES`
@@ -69,35 +68,37 @@ Closed:
   macros;
 - the top-level testbench: ten runs within the 40 s budget, all passing, with coverage
   of 99.586% of lines and 98.449% of branches (the sign-off's coverage check passed 17
-  of 17 items in run 20), a check of every SRAM write against the job window in the
+  of 17 items in run 21), a check of every SRAM write against the job window in the
   same ten runs (`make sram-writes`), the update rate jobs of five long-column maps at
   2 and 6 lanes, each at 216.00 lane-cycles an update (`make update-rate`), and a run
   at full capacity outside the bench (`make full-job`: 256 poses, 1,020 stored blocks,
-  1,825,207 cycles, bit-exact);
+  1,815,829 cycles, bit-exact);
 - constraints of both modes; the flow from synthesis through the floorplan, the M8/M9
   grid with every rail end fed within one strap pitch, scan swap and stitching of 16
   chains, placement with the bank stations held near their banks, the clock trunk and
   H-tree, routing and an ECO stage on the routed database that repeats its repair
-  rounds until an extraction shows no slew or setup miss (four rounds on R18), and then
-  gives every port that meets a flop or a logic gate a buffer of its own, with no
+  rounds until an extraction shows no slew or setup miss (one round on R19), trims the
+  clock skew by slower threshold flavors of early leaf buffers, and then gives every port
+  that meets a flop or a logic gate, and every input whose loads lie over 100 um from its
+  pin, a buffer of its own, with no
   router DRC marker, and the GDS;
-- in sign-off run 20: size, structure, design, bench, coverage, equivalence, RTL and
+- in sign-off run 21: size, structure, design, bench, coverage, equivalence, RTL and
   gate-level simulation, DRC, LVS, crossings, grid, electrical, parasitics, slack in
   both modes at every corner, corners, placement, power, macros, exceptions,
   constrained, clocks, SDC, static IR drop of both rails, routing and goals;
   `runs/signoff.csv` holds its figures;
-- on R18, in the same run: the routed netlist proved equal to the RTL, the scan shift
+- on R19, in the same run: the routed netlist proved equal to the RTL, the scan shift
   simulation of the routed netlist (16 of 16 chains), the four-state reset test on the
   synthesized netlist (the default of the test), the floorplan and scan check, the
   routed design check, the bus plan (91 of 91 segments), the clock skew target at
   every corner, the bank latencies of the store testbench, the full-capacity job, and
   the hand-off views with their three checks;
-- CI (`.ci/run` with an empty HOME) passed all 14 steps on a clean clone of commit
-  `a047f70` in 51.1 minutes, and again on a clean clone of `0122d27`, the commit of
-  run 20, in 64.3 minutes beside run 20 on the same machine, with a routed DEF equal
-  byte for byte to run 20's. Later commits change only documents, the generated views
-  of R18, the run name that `make pin-table` and `make bus-plan-table` print, and the
-  run records.
+- CI (`.ci/run` with an empty HOME) passed all 14 steps on clean clones of commits
+  `6a41d39` (the update stream), `b97fef1` (the skew trim) and `185301c` (the port
+  buffers of long inputs, the commit of run 21), the last with a routed DEF equal byte
+  for byte to run 21's. Later commits change only documents, the generated views of
+  R19, the run name that `make pin-table` and `make bus-plan-table` print, and the run
+  records.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -108,10 +109,10 @@ Open, each with its figure in `signoff/pending`:
   one only delays a column's start, for which the specification gives no time. The row
   starts with `tool:`: with `patience = 10` the sign-off still cuts each survivor's
   proof at 20 s of CPU and its log stays empty, so none is proved or set aside (runs 18
-  to 20; run 20 tried it again on sign-off version 1.6d);
-- clock insertion, 434.4 ps at SS against 380 (run 20): trunk and H-tree meet their
+  to 21; run 21 tried it again on sign-off version 1.6d);
+- clock insertion, 434.1 ps at SS against 380 (run 21): trunk and H-tree meet their
   budget, but the path from a tap to the latest register takes 229.9 ps against 140,
-  through three buffer levels above its clock gate and two behind it. The tree settings
+  through three buffer levels above its clock gate and two behind it (228.0 ps on R19). The tree settings
   of runs 04 and 07, three attempts at the leaf structure and the clock net layers in
   run 08 and the station regions of runs 13 and 14 did not meet it. In run 18 a tree
   built from the sink locations (`make CLOCK_TREE=sinks`, reviewed as cases C1 to C7 of
@@ -124,7 +125,7 @@ Open, each with its figure in `signoff/pending`:
   back with the latest sinks at 401.0 ps, so the builder's tree stays;
 - the SoC clock latency on the AXI and interrupt ports: the port budgets count from the
   block's mean clock arrival, and the window of SoC latency in which the interface
-  meets (SS 326.7 to 469.7 ps on R18) is in the integration notes of
+  meets (SS 326.4 to 479.2 ps on R19) is in the integration notes of
   `doc/interface.rst` but not yet agreed with the SoC owner. It is not a sign-off item.
 
 Known weaknesses: the kit's SRAM models OR each write into the old word. The sign-off
@@ -137,9 +138,7 @@ project's own SRAM models (`tb/pgo_tb_sram.sv`) and runs on the RTL only. The SR
 write check runs on the RTL only, outside the sign-off's score, and measures the
 window after a job rather than proving it. The update rate jobs measure five maps; the
 bound of the specification's section 5.4 on how far a column's walk can fall behind
-its rounds is derived, not proved. A column's first round waits until the descriptor
-queue is full or the column's walk is over, which costs the 256-pose job 5,031 cycles
-(0.28%).
+its rounds and the bound on the walk's lead at the first round are derived, not proved.
 The centre of the band is congested (10,007 of the route stage's 11,095 congestion
 markers lie in a 60 x 100 um area there, counted on R14), so the ECO holds the nets it
 routes again to a length, and the route stage routes the nets of any marker left after
@@ -151,12 +150,15 @@ the skew between gated trees.
 
 ## Releases
 
-Version 1.3 is commit `0122d27`, built and checked by `make signoff` on a clean
-checkout (run 20, layout R18). It is not signed off: the mutant score and the clock
+Version 1.4 is commit `185301c`, built and checked by `make signoff` on a clean
+checkout (run 21, layout R19). It is not signed off: the mutant score and the clock
 insertion target are open, as listed above. `signoff run --release` was not run, since
-an item is open. Against version 1.2 it adds the update stream that keeps ahead of the
-rounds (specification, section 5.4, whose bound on the walk's lag is derived, not
-proved), the rate jobs that check it on five maps, and the ECO stage's port buffers.
+an item is open. Against version 1.3 the descriptor walk of the update stream runs
+during each column's factor phase, so no round waits for the block map and no job of
+`make update-rate` takes longer than on commit `7517410`; the ECO stage adds the clock
+skew trim and buffers long input ports at their pins.
+
+Version 1.3 was commit `0122d27`, built and checked by run 20 (layout R18).
 
 Version 1.2 was commit `84e2a4a`, built and checked by run 18 (layout R16), and
 version 1.1 commit `dac4e90`, run 17, with the same layout and figures.
