@@ -250,17 +250,18 @@ response packet                                consumed and ignored
 A read response carries the register value, and an error response carries
 data 0. A request is in service from the idle cycle that ends it until its
 response starts to go out. A later request whose ending idle cycle is on
-``ring_in`` in cycle n meets it in service when the header of that response
-is on ``ring_out`` in cycle n+2 or later. The node starts a response with its
-header on ``ring_out`` in cycle h only when the output was idle in cycle h-1,
-no other response is being sent, and the flits in the buffer plus the flits
-of the response are at most 6. The flits in the buffer are the foreign flits
-that were on ``ring_in`` in cycle h-3 or earlier and are not yet sent. A
-response that may start goes ahead of waiting foreign flits. Foreign flits that
-arrive meanwhile wait in the buffer and follow the response after one idle
-cycle, so their latency grows by the length of the response plus one. The
-extra delay shrinks by one for every idle input cycle beyond the first
-between packets, and the buffer cannot overflow.
+``ring_in`` in cycle n meets it in service when the header of that response is
+on ``ring_out`` in cycle n+2 or later, and meets an owed error response when
+the header of the error response is on ``ring_out`` in cycle n+3 or later. The
+node starts a response with its header on ``ring_out`` in cycle h only when the
+output was idle in cycle h-1, no other response is being sent, and the flits in
+the buffer plus the flits of the response are at most 6. The flits in the
+buffer are the foreign flits that were on ``ring_in`` in cycle h-3 or earlier
+and are not yet sent. A response that may start goes ahead of waiting foreign
+flits. Foreign flits that arrive meanwhile wait in the buffer and follow the
+response after one idle cycle, so their latency grows by the length of the
+response plus one. The extra delay shrinks by one for every idle input cycle
+beyond the first between packets, and the buffer cannot overflow.
 
 On a ring that carries packets with exactly one idle cycle between them, an
 answered read request leaves one more flit in the buffer, because its response
@@ -441,9 +442,9 @@ W1C of an IRQ bit in the cycle the job sets it  The set wins and the bit stays 1
 START while IRQ bits are set                    IRQ is unchanged. The host clears it by W1C.
 Write to an RO or unmapped address              Error response, no effect.
 Second request to node 9 while one is in        Error response from a one-entry reject slot. At a packet
-service                                         boundary the response of the first request goes first if it
-                                                is ready, otherwise the error response starts as soon as
-                                                the start rule of section 4.2 allows.
+service                                         boundary the response of the request in service goes first
+                                                if it is ready, otherwise the error response starts as soon
+                                                as the start rule of section 4.2 allows.
 Third request while one is in service and one   Dropped, no response.
 error response is still owed
 Request to node 9 while the core is in reset    Error response, no effect.
