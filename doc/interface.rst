@@ -489,19 +489,20 @@ hold slack from the outputs, and a latency below the mean does the reverse.
 The table below gives, for each corner, the block's mean arrival and the range
 of SoC latency in which every AXI and interrupt path still meets setup and
 hold. It comes from the worst slack of each interface in ``make clock-report``
-on the routed run R19 (run 21), which prints the range for each interface.
+on the routed run R19 (runs 21 and 22), which prints the range for each
+interface.
 
-=======  ===========  ===============  ===============  ===================================
+=======  ===========  ===============  ===============  =====================================
 Corner   Mean (ps)    SoC latency min  SoC latency max  Bound by
-=======  ===========  ===============  ===============  ===================================
+=======  ===========  ===============  ===============  =====================================
 SS       395.2        326.4            479.2            AXI input hold, AXI output hold
-TT       305.5        264.9            348.1            AXI input hold, AXI output hold
+TT       305.5        264.9            348.1            AXI input hold, interrupt output hold
 FF       258.7        231.5            283.1            AXI input hold, AXI output hold
-=======  ===========  ===============  ===============  ===================================
+=======  ===========  ===============  ===============  =====================================
 
 With the SoC registers clocked at the ``clk`` pin itself (zero latency) the
-interface fails: AXI inputs miss hold by about 245 ps at FF, and the AXI
-outputs miss setup by about 227 ps at SS (R18). The SoC clock tree
+interface fails: the AXI inputs miss hold by 231.5 ps at FF and 326.4 ps at
+SS, and the AXI outputs miss setup by 203.3 ps at SS. The SoC clock tree
 must reach the router within the window at every corner. The figures move
 with every change of the block's clock tree and must be agreed with the SoC
 owner. They have not been agreed yet.
@@ -511,11 +512,8 @@ owner. They have not been agreed yet.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database, and ``make handoff-check`` compares them with the routed design and
-the RTL. The views of the routed run R19 passed all three checks (run 21).
-The arrival and SDC figures of sections 8.3 and 8.4 were taken on the routed
-run R18 (run 20) and have not been taken again on R19; the model differences
-are R19's. On R19 the hand-off SDC gives port slacks at most 35.8 ps (SS),
-30.8 ps (TT) and 25.9 ps (FF) below sign-off (run 21).
+the RTL. The views of the routed run R19 passed all three checks (runs 21 and
+22). The figures of sections 8.1 to 8.4 are those of these views.
 
 =============================  ==================================================
 File                           Content
@@ -566,16 +564,15 @@ each file. They are the same in both modes.
 =======  =====================  =====================
 Corner   ``clk`` early, late    ``ring_clk`` early, late
 =======  =====================  =====================
-SS       374.9 ps, 434.2 ps     175.3 ps, 202.0 ps
-TT       294.5 ps, 336.0 ps     145.4 ps, 166.9 ps
-FF       250.0 ps, 287.0 ps     130.2 ps, 149.0 ps
+SS       367.9 ps, 422.5 ps     170.2 ps, 196.5 ps
+TT       284.8 ps, 326.2 ps     141.4 ps, 162.6 ps
+FF       242.2 ps, 275.1 ps     126.9 ps, 145.5 ps
 =======  =====================  =====================
 
 A number carries no reconvergence credit for the clock path that the port
 register shares with the reference register. With the netlist and the SPEF of
-its corner, the hand-off SDC therefore gives port slacks up to 27.5 ps (SS),
-29.4 ps (TT) and 29.9 ps (FF) below the block's sign-off, and never above it
-(R18).
+its corner, the hand-off SDC therefore gives port slacks up to 35.9 ps (SS),
+30.8 ps (TT) and 25.9 ps (FF) below the block's sign-off, and never above it.
 The files keep the drivers, loads, derates and exceptions of the block's
 constraints, and the clocks are propagated.
 
@@ -597,14 +594,15 @@ The tables hold nominal delays. The block's 5% early and late derates must be
 applied to the model instance, as the ``set_timing_derate`` lines of the
 hand-off SDC do. Timed with the hand-off SDC of its corner, each model gives
 the port slacks of the flat routed design, timed with the same SDC, within
-12 ps. That tolerance comes from the port nets. The model replaces each port
+12 ps. The difference comes from the port nets. The model replaces each port
 net by its total capacitance, so the driving cell of an input sees the whole
 net at once, where the routed net hides part of it behind the wire resistance.
-The largest port nets are the ``m_axi_rdata`` inputs at 16 fF, where
-``BUFx2_ASAP7_75t_R`` takes 56.4 ps into the lumped load and 46.1 ps into the
-routed net at SS on R9, 10.3 ps apart. The remaining 1.7 ps cover the interpolation
-between table points. On R19 the largest difference is 6.0 ps at SS, 5.8 ps
-at TT and 4.9 ps at FF (run 21 and the CI clone of the same layout).
+The largest timed port nets are the ``m_axi_rdata`` inputs at up to 14.2 fF,
+where ``BUFx2_ASAP7_75t_R`` takes 49.7 ps into the lumped load and 44.6 ps
+into the routed net at SS, 5.1 ps apart. The largest difference is 6.0 ps at
+SS, 5.8 ps at TT and 4.9 ps at FF. The tolerance holds 10.3 ps for a port net
+of 16 fF, as measured at SS on layout R9, and 1.7 ps for the interpolation
+between table points.
 
 The models leave out the items below, which must be timed with the netlist,
 the SPEF and the SDC of the same corner.
@@ -617,8 +615,8 @@ Item                           Effect in the model
 ``rst_n``, ``ring_rst_n``      The block bounds them by ``set_max_delay``
                                without clock latency, which a model cannot
                                carry. Their setup arcs count the clock latency
-                               and read 365 ps and 153 ps too optimistic at SS
-                               on R9.
+                               and read 346.3 ps and 166.6 ps too optimistic at
+                               SS.
 Reconvergence credit           Lost at the ports, as in the hand-off SDC.
 =============================  ================================================
 

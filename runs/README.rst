@@ -65,6 +65,7 @@ Run   Content                         Stage           WNS (ps)   TNS (ns)   Hold
 21    R19 before the trim             ECO, 1 round    +9.2       0.0        +15.6       0         0      20,690
 21    R19, sign-off of b97fef1        sign-off                                                    0      20,690
 21    R19, long inputs buffered       sign-off        +24.3      0.0        +12.9                 0      20,691
+22    R19 again, hand-off figures     hand-off
 ====  ==============================  ==============  =========  =========  ==========  ========  =====  =========
 
 Run 04 holds the tree structures that were tried before these two routes, and

@@ -174,7 +174,10 @@ routed netlist with scan, SPEF at each corner and plain SDC of both modes at eac
 corner. `make handoff-check` compares the abstract with the DEF and the GDS, the models
 with the flat routed design, and proves the netlist equal to the RTL. The integration
 notes (`doc/interface.rst`, section 8) give the pins, supplies, IR budget, clock latency
-window, resets, scan chains and what the models leave out.
+window, resets, scan chains and what the models leave out. Their figures are those of the
+views of layout R19: run 21, and run 22, which built R19 again from an empty build folder
+on commit `450d266` (the same routed DEF) and read the reference arrivals, the SDC and
+model differences and the latency window from its views.
 
 ## Using the repository
 
