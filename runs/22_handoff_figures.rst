@@ -97,6 +97,15 @@ The 12 ps tolerance of the model check stays as derived on R9 (10.3 ps for a
 port net of 16 fF and 1.7 ps for table interpolation). R19's nets are smaller,
 and its largest difference is 6.0 ps.
 
+CI on a clean clone of ``d5e208c``, which holds the notes above, passed its
+14 steps in 17 minutes and gave the same routed DEF. Its mutants check, on
+sign-off version 1.6d with ``patience = 10``, again ran the survivors' proofs
+under ``prlimit --cpu=20`` and the spread steps under ``--cpu=41``, and every
+survivor's proof log is empty::
+
+   OPEN  mutants      1 of 2 items passed, 515 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
 4. Not covered
 ==============
 
